@@ -1,0 +1,208 @@
+Witham-BTS design review
+========================
+
+The plan of Witham-BTS was reviewed against the requirements before design
+work. Concrete cases were worked through it step by step, from ordinary
+operation, limits, errors and mode changes to the budgets, and only faults
+that a case could show were kept. A second review of the plan added four cases
+(R2-1 to R2-4).
+
+Each row names the test or run that covers it. Bench runs are named by their
+arguments (``test=NAME``), and the other checks are the floorplan check in CI
+and the run records in ``runs/``. A row is closed only when its test or run
+exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - One dt register per lane fed all three multiply stages. With a particle
+       of dt 2 followed by one of dt 1, the third stage used the wrong dt (32
+       instead of 64 for x = 0, v = 2^20), so every neighbouring pair with
+       different dt was wrong.
+     - high
+     - dt and every operand that a later stage uses travel with the particle,
+       one register per stage per lane.
+     - ``test=stalls``, a j-walk of neighbours with different dt under random
+       ready, checked bit for bit against the model
+     - open: not yet run
+   * - DR-2
+     - The decoder's acceptance read used the stall tree's enable on port A.
+       A reply held by low ``out_ready`` left a stale word, a legal
+       write-back was refused, and the outcome depended on ready. An idle
+       port A left enabled on index 0 also met a port-B write of index 0.
+     - high
+     - The decoder's read has its own enable and capture register,
+       independent of ``out_ready``, and an enable is high only in a cycle
+       that accesses.
+     - ``test=hazards``, a write-back behind a held reply compared with ready
+       high, and an assertion in the RTL on the ports of ``u_mem_link`` in
+       every run
+     - open: not yet run
+   * - DR-3
+     - The acceptance decision came several cycles after the header while the
+       two-beat input buffer filled, so a particle took six cycles instead of
+       four.
+     - high
+     - The decoder holds a packet's data beats until the decision and takes
+       the next packet meanwhile.
+     - ``test=workload``, with ``bench_wb_cycles_per_kparticle`` at most
+       4,000 (the specification's goal)
+     - open: not yet run
+   * - DR-4
+     - Write-backs r, p and r again to one level. The third acceptance read of
+       r met the pending port-B write of r's link, which the macro does not
+       arbitrate, so r was appended twice, the list broke and every later
+       ``STEP`` was refused.
+     - high
+     - A decoder read of an index with a port-B write pending waits for that
+       write.
+     - ``test=lists``, r, p, r to one level and a write-back of the old tail,
+       with the lists checked against the model
+     - open: not yet run
+   * - DR-5
+     - Row y cut the west channels apart. Decoder writes, the clock trunk,
+       scan and reset went about 3.2 mm round the rows, with 0.55 pF on one
+       net and about 1.1 ns of clock that clock tree synthesis did not see,
+       and west pins in front of macros could not be reached.
+     - high
+     - A 100 um column west of the rows holds the input, the decoder, the
+       clock and scan entry and the north-south wiring, and the west pins sit
+       in it and in the channel mouths.
+     - floorplan check in CI, and routed clock skew and wire length in
+       ``runs/``
+     - open: not yet run
+   * - DR-6
+     - Channel A held lanes x and y at about 62% density before the clock tree
+       and repair, 73 to 85% after, beyond the 68% that routes here, while the
+       east region was at about 15%.
+     - high
+     - Row y is placed from the trial netlist's lane area so that neither
+       channel exceeds 60% after growth, and the final adds and output stages
+       go to the east region.
+     - per-region density and global-route overflow at placement in
+       ``runs/``
+     - open: not yet run
+   * - DR-7
+     - SRAM input hold is 0.89 ns (address) and 1.03 ns (data) at the slow
+       corner. A flop beside the macro with 0.30 ns clock-to-output missed it
+       by 0.6 to 0.8 ns, and the plan had no budget for it.
+     - high
+     - About 300 SRAM inputs get delay cells, repaired with both corners
+       loaded, and area is reserved at the pin edges.
+     - sign-off hold at slow and fast, with the count and area of hold cells
+       in ``runs/``
+     - open: not yet run
+   * - DR-8
+     - With two lanes, a lane needs operands from both channels, up to 3.4 mm
+       apart (about 1.6 ns), and the plan had neither floorplan nor pipeline
+       for it.
+     - high
+     - If trial synthesis chooses ``LANES`` = 2, the floorplan and pipeline
+       are redesigned and reviewed again before RTL freeze.
+     - the ``LANES`` decision record in ``runs/`` with both cell counts
+     - open: not yet run
+   * - DR-9
+     - Resetting the return bus valid flops dropped words from the force
+       pipelines, which have no ready and are not reset with the block, and
+       broke the two-cycle delay.
+     - high
+     - Neither return bus stage is reset, and words pass in two cycles through
+       a reset.
+     - ``test=rbus``, the delay across a reset in mid-traffic, and the
+       four-state simulation of ``rbus_out_valid``
+     - open: not yet run
+   * - DR-10
+     - ``SET_TIME`` with particles valid left active particles unable to pass
+       the acceptance rule, refused every later ``STEP`` and wrapped level
+       distances.
+     - high
+     - ``SET_TIME`` is executed only while no particle is valid and refused
+       otherwise.
+     - ``test=errors``, ``SET_TIME`` in every state with the reply checked
+     - open: not yet run
+   * - DR-11
+     - A reset after a header and one data beat, with the host link not reset,
+       made the y and z beats read as a header and misframed every later
+       packet.
+     - high
+     - Bit 127 marks a header, and a data beat where a header is expected is
+       dropped and counted.
+     - ``test=reset``, a reset at every beat position followed by traffic
+       checked against the model
+     - open: not yet run
+   * - DR-12
+     - Clock gate test enables driven by ``test_mode`` forced every gate on in
+       capture, so the stall tree and the functional enables were never
+       tested, and test-mode mutants survived because no run drove
+       ``test_mode``.
+     - medium
+     - The test enables come from ``scan_en`` alone, and one run drives
+       ``test_mode`` and checks the held SRAM enables and the reset bypass.
+     - ``test=testmode``, and mutants in CI
+     - open: not yet run
+   * - DR-13
+     - Position reads trail the walker by three cycles, so a write-back taken
+       as the walker went idle could meet a stalled position read on a
+       single-port memory, and the end of a step was undefined.
+     - medium
+     - A step ends when its closing reply is transferred, and a write-back
+       starts only after the last read has left the read pipeline.
+     - ``test=hazards``, a write-back right behind a ``STEP`` with
+       ``out_ready`` low at the end of the j-particles
+     - open: not yet run
+   * - DR-14
+     - Every 9-bit link is a valid index, so a walk that stopped on a link
+       value could loop, and a level of 512 particles needs a 10-bit count.
+     - medium
+     - Lists end at their tail and count, and counts are 10 bits.
+     - ``test=lists``, all 512 particles on level 0 and on level 15, walked
+       and checked
+     - open: not yet run
+   * - R2-1
+     - A decoder read on port A of ``u_mem_link`` while a stalled walker
+       waited to capture its word replaced the macro's output, so the walker
+       captured the wrong entry.
+     - high
+     - A configuration packet is finished only when its reply is transferred,
+       so no decoder read starts inside a step.
+     - ``test=hazards``
+     - open: not yet run
+   * - R2-2
+     - Two successive packets for one particle were both accepted, because
+       the second acceptance read did not see the first packet's write, and
+       the particle was linked twice.
+     - high
+     - The second read waits for the first write and sees it, so the second
+       packet is refused.
+     - ``test=lists``
+     - open: not yet run
+   * - R2-3
+     - An asynchronous reset assertion changed ``in_ready`` and ``out_valid``
+       between clock edges while the host link and the force pipelines ran,
+       so a neighbour could sample a handshake in the middle of its change.
+     - high
+     - The assertion is synchronized like the release, so both outputs change
+       only after rising edges.
+     - ``test=reset``
+     - open: not yet run
+   * - R2-4
+     - A ``CLEAR`` with an active set outstanding kept the outstanding count,
+       so every later ``STEP`` was refused.
+     - high
+     - ``CLEAR`` sets the outstanding count to zero with T and the valid
+       count.
+     - ``test=lists``
+     - open: not yet run
+
+One further finding, on the 3% static IR drop limit, was not taken. The limit
+is the block's own, measured from its TopMetal1 supply pins, and the chip
+grid's share is the chip's. The Witham-BTS
+integration notes state the supply feed that the block assumes.
