@@ -1,0 +1,29 @@
+# Witham-BTS own checks
+
+FLOW_BUILD ?= build/witham_bts
+CHECK_ODB ?= $(FLOW_BUILD)/3_place.odb
+NETLIST ?= $(FLOW_BUILD)/synth/witham_bts.v
+SELFTESTS := floorplan_flipped_macro floorplan_missing_database four_state_rtl_reset four_state_netlist_reset
+
+.PHONY: check-floorplan check-four-state check-four-state-rtl check-selftest
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+# Control outputs known after reset, on the netlist and on the RTL
+check-four-state: $(NETLIST)
+	NETLIST=$(NETLIST) scripts/four_state.sh
+
+check-four-state-rtl:
+	RTL=1 FOUR_STATE_DIR=build/four_state_rtl scripts/four_state.sh
+
+# Every check seen to fail on a bad input
+check-selftest: $(CHECK_ODB) $(NETLIST)
+	@failed=""; \
+	for test in $(SELFTESTS); do \
+	  echo "selftest: $$test"; \
+	  CHECK_ODB=$(CHECK_ODB) NETLIST=$(NETLIST) tests/cases/$$test.sh || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "selftest: failed:$$failed"; exit 1; fi; \
+	echo "selftest: all $(words $(SELFTESTS)) negative tests saw their check fail"
