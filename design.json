@@ -41,7 +41,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=rbus +seed=2",
+      "+test=reset +seed=3",
+      "+test=errors +seed=4",
+      "+test=testmode +seed=5",
+      "+test=lists +seed=6",
+      "+test=hazards +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -252,7 +252,7 @@ Predictor
 ---------
 
 For each particle the walker reads ``u_mem_link`` one cycle before the
-coefficient memories, and the position memories three cycles after the
+coefficient memories, and the position memories six cycles after the
 coefficient memories, all under the stall. The time difference
 ``dt = T - t``, 16 bits unsigned, is formed once per particle when its link
 word is captured, and then travels with the particle: each lane holds its own
@@ -279,6 +279,34 @@ Step                                        Result width
 dt is unsigned, so each product is that of a 17-bit non-negative number and a
 signed operand. Every result is exact at the width given, so the block and
 its reference model match bit for bit.
+
+Each lane splits dt into its two bytes, ``dt = 256 * dh + dl``, and takes two
+stages for every multiply. Stage a registers the products ``dl * s`` and
+``dh * s`` of the bytes with the operand s, each exact at the width of s plus
+8 bits. Stage b registers bits 15 and up of the sum
+``256 * (dh * s) + dl * s + 2^15 * c + 2^14``, where c is the addend of the
+step (A, 2A, v or zero), at the result width of the table. The products of
+``dt * J`` also give b1, because ``dt * 3J = 3 * (dt * J)``.
+
+========  ==========================================  =================
+Stage     Registered                                  Also registered
+========  ==========================================  =================
+capture   coefficient word at its macro, dt
+M1a       ``dl * J``, ``dh * J`` (20 bits each)       A, v, dt
+M1b       s1 (16 bits), s3 (17 bits)                  v, dt
+M2a       ``dl * s1``, ``dh * s1`` (24 bits each),    v, dt
+          ``dl * s3``, ``dh * s3`` (25 bits each)
+M2b       s2 (24 bits), v' (24 bits)                  dt
+M3a       ``dl * s2``, ``dh * s2`` (32 bits each)     v'
+M3b       a3 (25 bits), position word at its macro    v'
+add       x' and v' in the output register
+========  ==========================================  =================
+
+With ``LANES`` = 3, ``out_valid`` rises with a particle ten advancing cycles
+after the cycle in which its link read is issued. With ``LANES`` = 2, a lane
+takes the x, y and z words of its particle in three consecutive cycles, the
+reads of y and z follow those of x by one and two cycles in both kinds of
+memory, and the latency is twelve cycles.
 
 Stall
 -----

@@ -2,7 +2,7 @@
 
 module lane_array #(
   parameter int LANES = 3,
-  parameter int DEPTH = (LANES == 3) ? 6 : 8
+  parameter int DEPTH = (LANES == 3) ? 9 : 11
 ) (
   input  logic        clk,
   input  logic        scan_en,
@@ -10,7 +10,6 @@ module lane_array #(
 
   // Time difference of the captured particle
   input  logic [15:0] dt,
-  input  logic [17:0] dt_triple,
 
   // Lane schedule
   input  logic [DEPTH:1] stage_particle,
@@ -36,7 +35,6 @@ module lane_array #(
         .advance       (advance),
         .dt_load       (1'b1),
         .dt_in         (dt),
-        .dt_triple_in  (dt_triple),
         .jerk          (coef_word[axis][11:0]),
         .acceleration  (coef_word[axis][27:12]),
         .velocity      (coef_word[axis][51:28]),
@@ -87,10 +85,10 @@ module lane_array #(
 
       always_comb begin
         final_axis_next = 2'd0;
-        if (stage_particle[6] & (stage_lane[6] == 1'(lane))) begin
+        if (stage_particle[DEPTH-2] & (stage_lane[DEPTH-2] == 1'(lane))) begin
           final_axis_next = 2'd1;
         end
-        if (stage_particle[7] & (stage_lane[7] == 1'(lane))) begin
+        if (stage_particle[DEPTH-1] & (stage_lane[DEPTH-1] == 1'(lane))) begin
           final_axis_next = 2'd2;
         end
       end
@@ -116,7 +114,6 @@ module lane_array #(
         .advance       (advance),
         .dt_load       (dt_load),
         .dt_in         (dt),
-        .dt_triple_in  (dt_triple),
         .jerk          (feed_word[11:0]),
         .acceleration  (feed_word[27:12]),
         .velocity      (feed_word[51:28]),
@@ -150,7 +147,7 @@ module lane_array #(
     // Take the particle from the lane that finishes it
     logic finishing_lane;
 
-    assign finishing_lane = stage_lane[8];
+    assign finishing_lane = stage_lane[DEPTH];
     assign result_position[0] = second_position[finishing_lane];
     assign result_position[1] = first_position[finishing_lane];
     assign result_position[2] = lane_position[finishing_lane];

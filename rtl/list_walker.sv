@@ -2,7 +2,7 @@
 
 module list_walker #(
   parameter int LANES = 3,
-  parameter int DEPTH = (LANES == 3) ? 6 : 8
+  parameter int DEPTH = (LANES == 3) ? 9 : 11
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +34,6 @@ module list_walker #(
 
   // Time difference of the captured particle
   output logic [15:0] dt,
-  output logic [17:0] dt_triple,
 
   // Lane schedule
   output logic [DEPTH:1] stage_particle,
@@ -219,9 +218,8 @@ module list_walker #(
     link_capture <= link_read_data;
   end
 
-  // Form dt and 3 dt from the captured link word
+  // Form dt from the captured link word
   assign dt = block_time - link_capture[15:0];
-  assign dt_triple = {2'b00, dt} + {1'b0, dt, 1'b0};
 
   // Shift the control words
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -247,13 +245,13 @@ module list_walker #(
     if (LANES == 3) begin : g_same_slot
       assign coef_read[axis] = stage_particle[1] & advance;
       assign coef_address[axis] = stage_index[1];
-      assign position_read[axis] = stage_live[4] & advance;
-      assign position_address[axis] = stage_index[4];
+      assign position_read[axis] = stage_live[DEPTH-2] & advance;
+      assign position_address[axis] = stage_index[DEPTH-2];
     end else begin : g_staggered
       assign coef_read[axis] = stage_particle[1+axis] & advance;
       assign coef_address[axis] = stage_index[1+axis];
-      assign position_read[axis] = stage_live[4+axis] & advance;
-      assign position_address[axis] = stage_index[4+axis];
+      assign position_read[axis] = stage_live[DEPTH-4+axis] & advance;
+      assign position_address[axis] = stage_index[DEPTH-4+axis];
     end
   end
 

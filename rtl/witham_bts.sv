@@ -29,7 +29,7 @@ module witham_bts #(
   output logic [7:0]   scan_out
 );
 
-  localparam int DEPTH = (LANES == 3) ? 6 : 8;
+  localparam int DEPTH = (LANES == 3) ? 9 : 11;
 
   // Leave the scan outputs low until the chains are stitched
   assign scan_out = 8'd0;
@@ -207,7 +207,6 @@ module witham_bts #(
   logic [2:0]       position_read;
   logic [2:0][8:0]  position_address;
   logic [15:0]      dt;
-  logic [17:0]      dt_triple;
   logic [DEPTH:1]   stage_particle;
   logic [DEPTH:1]   stage_lane;
   logic             result_valid;
@@ -237,7 +236,6 @@ module witham_bts #(
     .position_read    (position_read),
     .position_address (position_address),
     .dt               (dt),
-    .dt_triple        (dt_triple),
     .stage_particle   (stage_particle),
     .stage_lane       (stage_lane),
     .result_valid     (result_valid),
@@ -372,7 +370,6 @@ module witham_bts #(
     .scan_en         (scan_en),
     .advance         (advance),
     .dt              (dt),
-    .dt_triple       (dt_triple),
     .stage_particle  (stage_particle),
     .stage_lane      (stage_lane),
     .coef_word       (coef_word),

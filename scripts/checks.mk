@@ -27,3 +27,8 @@ check-selftest: $(CHECK_ODB) $(NETLIST)
 	done; \
 	if [ -n "$$failed" ]; then echo "selftest: failed:$$failed"; exit 1; fi; \
 	echo "selftest: all $(words $(SELFTESTS)) negative tests saw their check fail"
+
+# Bench with two lanes, on a copy of the RTL
+.PHONY: bench-lanes2
+bench-lanes2:
+	scripts/bench_lanes2.sh

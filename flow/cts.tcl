@@ -1,0 +1,44 @@
+# Witham-BTS clock tree
+
+source flow/config.tcl
+source flow/session.tcl
+set_thread_count $thread_count
+load_stage $build_dir/3_place.odb {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Build one tree from clk, with leaf clusters inside the kit's fanout limit of 8.
+# Dummy loads are left out, because the tree builder finds no layout master
+# for its dummy inverter here and stops (CTS-0118).
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -balance_levels \
+  -dont_use_dummy_load
+repair_clock_nets
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Repair setup, then hold with both corners loaded
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_stage $build_dir/4_cts.odb
+
+# Report slack at each corner and the tree
+set summary [open $report_dir/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary "$corner worst setup slack [format %.3f [worst_slack -max -corner $corner]] ns"
+  puts $summary "$corner total negative slack [format %.3f [total_negative_slack -max -corner $corner]] ns"
+  puts $summary "$corner worst hold slack  [format %.3f [worst_slack -min -corner $corner]] ns"
+}
+close $summary
+puts [exec cat $report_dir/cts_summary.txt]
+report_clock_skew > $report_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/cts_hold.txt

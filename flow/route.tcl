@@ -1,0 +1,54 @@
+# Witham-BTS routing
+
+source flow/config.tcl
+source flow/session.tcl
+set_thread_count $thread_count
+load_stage $build_dir/4_cts.odb {slow fast}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Route globally on Metal2 to Metal5, sparing the lower layers' tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair with global-route parasitics, then reroute what changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Protect long gate nets with diodes
+repair_antennas -iterations 5 -ratio_margin 20
+detailed_placement
+check_placement
+
+# Fill the rows with plain filler, no decap
+filler_placement $filler_cells
+global_connect
+
+# Route in detail up to Metal5, with Metal1 for pin access
+detailed_route -output_drc $report_dir/route_drc.rpt -save_guide_updates -verbose 1
+
+# Repair antennas left after detailed routing and route the changes
+utl::teeStringBegin
+check_antennas
+set antenna_log [utl::teeStringEnd]
+if {[regexp {Found (\d+) net violations} $antenna_log -> violations] && $violations > 0} {
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_placement
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  check_antennas
+}
+
+write_stage $build_dir/5_route.odb
