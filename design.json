@@ -49,7 +49,10 @@
       "+test=testmode +seed=5",
       "+test=lists +seed=6",
       "+test=hazards +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=reset +seed=11",
+      "+test=arith +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,11 @@ module sram_tp_512x32 (
   assign read_port_enable = read_enable & ~test_mode;
   assign write_port_enable = write_enable & ~test_mode;
 
+  // Flag a read and a write of one address in one cycle
+  always @(posedge clk) begin
+    assert (!(read_port_enable && write_port_enable && read_address == write_address));
+  end
+
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (read_port_enable),

@@ -60,27 +60,33 @@ Each multiply stage was split in two by splitting dt into its bytes: stage a
 registers the two partial products of dt's low and high byte with the operand,
 and stage b adds them, the rounding constant and the next coefficient. The
 arithmetic is unchanged, and the bench matches the reference model bit for
-bit. The lanes gained three stages and 840 flops in all.
+bit. The lanes gained three stages and 840 flops in all. The first version of
+the split used Yosys's Booth multipliers for the byte products (row "split,
+Booth"). The committed version writes each byte product as a sum of eight
+shifted operands, which Yosys builds as one carry-save tree, and drops the
+separate 3dt product (row "split, shift-add").
 
-======  ===========  ===========  ===========  ===========  ==========================
-Recipe  LANES=3      LANES=3      LANES=2      LANES=2      placed WNS, LANES=3
-        logic (all)  area (um2)   logic (all)  area (um2)
-======  ===========  ===========  ===========  ===========  ==========================
-R1      50,030       617,905      39,679       518,020      -0.006 ns
-        (50,251)                  (39,885)
-R2      32,399       531,946      25,447       453,408      -0.012 ns
-        (33,975)                  (26,800)
-======  ===========  ===========  ===========  ===========  ==========================
+=================  ======  ===========  ===========  ===========  ===========  ===================
+RTL                Recipe  LANES=3      LANES=3      LANES=2      LANES=2      placed WNS, LANES=3
+                           logic (all)  area (um2)   logic (all)  area (um2)
+=================  ======  ===========  ===========  ===========  ===========  ===================
+split, Booth       R1      50,030       617,905      39,679       518,020      -0.006 ns
+                           (50,251)                  (39,885)
+split, Booth       R2      32,399       531,946      25,447       453,408      -0.012 ns
+                           (33,975)                  (26,800)
+split, shift-add   R2      33,290       530,999      26,158       452,756      see the run table
+                           (34,832)                  (27,470)
+=================  ======  ===========  ===========  ===========  ===========  ===================
 
-R2 now meets the placement bar, with ``out_ready`` paths at +1.149 ns and the
-SRAM read paths at +1.006 ns. It is the flow's recipe, because R1's extra
-17,600 cells buy no slack.
+With the split, R2 meets the placement bar, with ``out_ready`` paths at
++1.149 ns and the SRAM read paths at +1.006 ns (split, Booth). It is the flow's
+recipe, because R1's extra 17,600 cells buy no slack.
 
 Decision
 --------
 
-``LANES`` stays 3. With the flow's recipe its 32,399 logic cells lie 399 from
-the planned 32,000, against 6,553 for LANES=2. The floorplan and pipeline of
+``LANES`` stays 3. With the flow's recipe and the committed RTL its 33,290
+logic cells lie 1,290 from the planned 32,000, against 5,842 for LANES=2. The floorplan and pipeline of
 the plan therefore stand, and the redesign for two lanes (DR-8) is not needed.
 The bench runs the default only. LANES=2 is built and run by ``make
 bench-lanes2``, which compiles the bench against a copy of the RTL with the

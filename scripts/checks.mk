@@ -32,3 +32,8 @@ check-selftest: $(CHECK_ODB) $(NETLIST)
 .PHONY: bench-lanes2
 bench-lanes2:
 	scripts/bench_lanes2.sh
+
+# Collision assertion seen to fail on a decoder without its wait
+.PHONY: check-collision-selftest
+check-collision-selftest:
+	tests/cases/link_collision.sh

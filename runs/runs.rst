@@ -1,0 +1,28 @@
+Run table
+=========
+
+Each run of the flow that decided something, with the stage it reached. Slack
+is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.255 ns of setup
+uncertainty; hold is the worst of the slow and fast corners. Up to the clock
+tree the figures are the flow's own, with placement parasitics; after routing
+they come from the flow's own extraction unless the sign-off command is named.
+"Area" is the standard-cell area of the synthesized netlist. The recipes R1 and
+R2 are described in ``runs/lanes_decision.rst``.
+
+=====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
+Run    RTL and recipe               Stage   WNS (ns)    TNS (ns)  Hold      Overflow     DRC       Area (um2)  Record
+                                                                  (ns)
+=====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
+T1     first RTL, R1                place   -0.432      -94.5     n/a       0            n/a       547,069     lanes
+T2     first RTL, R2                place   -1.885      -148.0    n/a       0            n/a       471,315     lanes
+T3     first RTL, default mult.     place   -4.159      -4181.7   n/a       0            n/a       489,676     lanes
+F1     split Booth lane, R1         route   -0.286      -1.02     -0.074    0            0 router  617,905     first pass
+S1     F1 under ``signoff``         signoff see record  n/a       n/a       n/a          see rec.  617,905     first pass
+F2     split Booth lane, R2         route   -0.098      n/a       -0.049    0            0 router  531,946     first pass
+P3     committed RTL, R2            cts     +0.002      0.000     +0.049    0            n/a       530,999     placement
+=====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
+
+Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
+given as n/a. F1 and F2 routed with no marker from the router's own check.
+Neither F1 nor F2 holds the committed RTL, so their GDS files are only trial
+results.

@@ -1,0 +1,92 @@
+# Witham-BTS
+
+Witham-BTS is the block-timestep scheduler and Hermite predictor of a
+direct-summation N-body accelerator. It keeps 512 particles in seven SRAM
+macros, picks each block time from a 16-level bin table, and streams the
+active particles and then every particle, predicted to that time, to the force
+pipelines on its east side. It also carries their 193-bit result return bus
+from east to west through exactly two register stages. The block is one flat
+hard macro, `witham_bts`, in IHP SG13G2, for 117.5 MHz (8.51 ns) at the slow
+corner.
+
+![Placed design](runs/layout_small.png)
+
+## Targets and results
+
+The figures come from the RTL and flow of commit `c86cbaa` unless the row
+says otherwise. Run names refer to `runs/runs.rst`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at the slow corner, placed | within 5% of 8.51 ns (-0.43 ns) | +0.009 ns | P3 |
+| Setup at the slow corner, after the clock tree | 0 ns | +0.002 ns | P3 |
+| Hold at slow and fast, after the clock tree | 0 ns | +0.055 / +0.049 ns | P3 |
+| Slack of `out_ready` paths, placed | reported | +1.195 ns | P3 |
+| Slack of SRAM read paths, placed | reported | +1.006 ns | P3 |
+| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all | P3 |
+| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.2% | P3 |
+| Channel density after repair | at most 60% | 46.0% (A), 46.4% (B) | P3 |
+| Global-route overflow, placed | none | 0 | P3 |
+| j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload` |
+| Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
+| Random `out_ready` over 20,000 cycles | same output as ready high | same | bench `test=stalls` |
+| Return bus delay | exactly two cycles | two cycles | bench `test=rbus` |
+| Routed timing, sign-off | setup and hold met at every corner | not met: see the first-pass record | S1 |
+| Static IR drop | 3% per rail | measured in S1 only, on an older netlist | S1 |
+| Sign-off | SIGNOFF PASS | not signed off | S1 |
+
+## What is closed and what is open
+
+Closed: the specification, interface and review documents; the full RTL with
+`LANES` = 3, chosen from measured cell counts (`runs/lanes_decision.rst`); the
+reference model and bench, with its throughput figures at their goals; the
+flow library through GDS; the trial placement on the planned floorplan within
+5% of the period (`runs/placement.rst`); the floorplan, four-state and
+collision checks with their negative tests.
+
+Open, each listed in `tb/pending` or `signoff/pending`:
+
+- The bench's `test=reset` run fails, so coverage and mutants cannot run yet.
+- Routed timing: the trial routes missed setup by up to 0.29 ns and fast hold
+  by up to 0.07 ns, and there is no ECO stage yet.
+- Port skew: 29 registers on port paths sit up to 0.55 ns from the mean clock
+  arrival, over the 0.5 ns that the sign-off command allows.
+- Scan-shift simulation through the eight chains, the routed measurement
+  script, RTL freeze and the hand-off views.
+
+The design is not signed off.
+
+## Using it
+
+Tools needed: the `signoff` command (the project's sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP
+SG13G2 kit in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
+`$FLOW_HOME`.
+
+The test command, which CI runs:
+
+    make test
+
+It runs `signoff run signoff/witham_bts.toml --only lock,design,bench,mutants`,
+the flow through placement with its checks (`make place`), `signoff run --early`
+on the placed database, and the project's own checks (`check-floorplan`,
+`check-four-state`, `check-four-state-rtl`, `check-selftest`).
+
+Other targets: `make final` (the flow to GDS), `make signoff` (the flow and the
+full sign-off run), `make bench` (the bench alone), `make bench-lanes2` (the
+bench on a copy of the RTL with two lanes), `make check-collision-selftest`
+(the collision assertion seen to fail). Make `build/` a link to a scratch
+folder; every stage is redone when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | reference model and testbench |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | Tcl flow library and its make rules |
+| `scripts/`, `tests/cases/` | own checks and their negative tests |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes, review table |
+| `runs/` | run table, run records and pictures |
