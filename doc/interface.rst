@@ -313,7 +313,7 @@ Coefficient and position memories
 
 The six single-port memories are written only by accepted particles and read
 only by the walker. A walk starts after every earlier write, and the position
-reads, which trail the coefficient reads by three cycles, have all left the
+reads, which trail the coefficient reads by six cycles, have all left the
 read pipeline before the closing reply is transferred. A read and a write never
 share a cycle.
 

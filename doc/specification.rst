@@ -366,3 +366,70 @@ of all seven SRAMs are held low, and the reset synchronizer is bypassed, so
 ``rst_n`` resets the block directly. The clock gates' test enables are driven by
 ``scan_en`` alone, so capture cycles test the functional enables. Full scan is
 inserted after synthesis as eight chains balanced within one flop.
+
+Pipeline
+--------
+
+The read side for one particle, in advancing cycles with ``LANES`` = 3:
+
+.. code-block:: text
+
+   cycle     0         1         2         3         4         5         6         7         8         9         10
+   walker    link rd   coef rd                                                     pos rd
+   capture             link      coef, dt                                                    pos word
+   lanes                                   M1a       M1b       M2a       M2b       M3a       M3b
+   output                                                                                              add       out_valid
+
+The i-walk issues a link read every second cycle, because the next address is
+the captured link field. The j-walk issues one every cycle. The reply token
+of a step follows the last j-particle through the same stages.
+
+The write side is separate from the read side and never overlaps it:
+
+.. code-block:: text
+
+   cycle      h            h+1           h+2            h+3                   h+4
+   input      header       x beat        y beat         z beat                next header
+   link       port A read  capture       decision       port B: entry of p    port B: old tail link
+   memories                                                                   six coefficient words
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow. Each axis has one macro row, 1,568.96 um
+long (two single-port macros of 784.48 by 191.34 um), with its coefficient
+memory on the west and its position memory on the east, so a lane's stages
+run west to east along the pin edge and end at the position add. Row x lies
+along the north edge (R0, pins facing south), row z along the south edge (MX,
+pins facing north), and row y between them (MX, pins facing north). Channel A,
+between rows x and y, holds lanes x and y; channel B, between rows y and z,
+holds lane z and the return bus. The rows start 100 um from the west edge, so
+the west column holds the input pins, the input buffer and decoder, the clock
+and scan entry, and all north-south wiring. The east region holds
+``u_mem_link`` (685.49 by 219.77 um, R0, pins facing south), the bin table,
+scheduler and walker, the final adds and the output register beside the east
+pins.
+
+The core is sized from the synthesized netlist: the standard-cell area plus
+the seven macros (1,051,265 um2) is 53% of the core area, in a 2:1 rectangle.
+For run P3 this gives 558,884 um2 of cells, a core of 2,473.44 by 1,224.72 um
+and a die of 2,494.80 by 1,247.40 um. Row y's bottom edge is placed so that
+both channels reach the same density once each lane has grown by its scan
+flops and by 20% for repair. With a mean lane of 105,866 um2 that is 427.14 um
+above the core's south edge, for an estimated 42.6% in channel A and 42.3% in
+channel B, below the 60% bar.
+
+Pins sit on their interface's edge on Metal3: the packet input, return bus
+exit, clock, reset and scan on the west, the particle output and return bus
+entry on the east. Signals use Metal1 to Metal5. The grid uses Metal5 straps
+(horizontal) and TopMetal1 straps (vertical), with the block's supply pins on
+TopMetal1, and Metal5 straps over each macro row reach the macros' Metal4
+supply pins. TopMetal2 is left to the chip.
+
+One clock tree is built from the ``clk`` pin on the west edge, with at most
+eight sinks on any buffer, as the kit's fanout limit requires. The read data of
+every macro goes straight into capture flops that are fixed beside its pins,
+so that the 1.0 ns left after a read keeps its margin. The ``out_ready`` input
+has 5.1 ns after its 3.4 ns budget to reach the seven macro enables and the
+clock-gate enables, up to 2.5 mm away. Flat timing across a hierarchy is not
+needed while the block is one flat level.

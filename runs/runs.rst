@@ -20,9 +20,10 @@ F1     split Booth lane, R1         route   -0.286      -1.02     -0.074    0   
 S1     F1 under ``signoff``         signoff see record  n/a       n/a       n/a          see rec.  617,905     first pass
 F2     split Booth lane, R2         route   -0.098      n/a       -0.049    0            0 router  531,946     first pass
 P3     committed RTL, R2            cts     +0.002      0.000     +0.049    0            n/a       530,999     placement
+F3     committed RTL, R2            route   -0.683      n/a       -0.025    0            0 router  530,999     first pass
 =====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
 given as n/a. F1 and F2 routed with no marker from the router's own check.
-Neither F1 nor F2 holds the committed RTL, so their GDS files are only trial
-results.
+F1 and F2 hold an earlier form of the lane multipliers; F3 holds the
+committed RTL.

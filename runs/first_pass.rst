@@ -1,0 +1,89 @@
+First full pass
+===============
+
+The flow was taken to a routed database and a GDS three times, and the whole
+sign-off command was run on the first of them, so that every class of
+violation has been seen once before closure.
+
+Routed runs
+-----------
+
+======  ============================  ==============  ===========  ===========  ============
+Run     RTL and recipe                Setup, slow     Hold, fast   Router DRC   Antenna
+======  ============================  ==============  ===========  ===========  ============
+F1      split Booth lane, R1          -0.286 ns       -0.074 ns    0            0
+F2      split Booth lane, R2          -0.098 ns       -0.049 ns    0            0
+F3      committed RTL, R2             -0.683 ns       -0.025 ns    0            0
+======  ============================  ==============  ===========  ===========  ============
+
+The figures are the flow's own, after OpenRCX extraction. F1 was routed in
+24 minutes on 8 threads. None of the runs has an ECO stage yet, so the misses
+after routing stand as routed. F3 lost 0.69 ns of setup between the clock tree
+(+0.002 ns) and routing. Its worst paths were not yet read.
+
+Sign-off run S1 on F1
+---------------------
+
+S1 is ``signoff run`` with every group, on F1's synthesized netlist, routed
+database and GDS. Its RTL differs from the committed one only inside the lane
+multipliers, which the command's ``rtl`` check compared by random runs.
+
+=========================  ========  ===================================================
+Checks                     Result    Finding
+=========================  ========  ===================================================
+lock, design, size,        pass
+structure, equiv, rtl,
+crossings, placement,
+antenna, lvs, power,
+grid, ir, parasitics,
+routing, corners, sdc,
+constrained, exceptions,
+macros
+bench                      fail      ``test=reset,seed=3`` times out after a reset in
+                                     mid-traffic
+gatesim                    fail      the same run, on both netlists
+coverage, mutants          error     cannot run while that run fails
+slack                      fail      setup -0.149 ns at slow (``scan_en`` to clock-gate
+                                     test enables); hold -0.050 ns at fast
+                                     (``coef_write_data`` to ``u_mem_coef_z`` data)
+clocks                     fail      port skew 0.554 ns (at most 0.5): 29 of 4,166 port
+                                     registers, the decoder's write data, clocked late
+electrical                 fail      slew, capacitance and fanout at every corner:
+                                     decoder nets up to 473 fF (300 allowed), two clock
+                                     buffers driving 16 sinks (8 allowed)
+drc                        see below
+=========================  ========  ===================================================
+
+The command's lines for the two timing classes::
+
+    fail setup/func/slow_1p08V_125C: -0.14854 ns (at least 0), scan_en to
+      u_lane_array/g_lane_per_axis.g_axis[0].u_lane/u_gate_1a/u_cell/SCE;
+      3 of 13054 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.049846 ns (at least 0),
+      u_packet_decoder/coef_write_data[147]$_DFFE_PP_/Q to
+      u_mem_coef_z/u_macro/A_DIN[19]; 13 of 13052 endpoints miss
+
+The static drop was 0.06% on VDD and on VSS, fed over the 51 TopMetal1 pin
+shapes of each net, far inside the 3% limit.
+
+Diagnosis and next steps
+------------------------
+
+- The reset run is the first fault to find, because it blocks coverage and
+  mutants as well as the bench.
+- ``scan_en`` reaches the clock gates' test enables with a 40% budget in the
+  functional mode, and the gates are clocked before their registers. A buffer
+  tree of its own for ``scan_en`` is the planned fix.
+- The electrical misses sit on high-fanout decoder nets and on two clock
+  buffers of the lanes' gated branches, which the tree builder left at 16
+  sinks. Both need repair in the flow, not an exception.
+- The fast-corner hold misses are SRAM data inputs and need the ECO stage.
+- The port-skew miss is on the decoder's write-data registers, which sit on
+  an input path from ``in_data`` and are clocked 0.55 ns after the mean.
+
+Not run
+-------
+
+The scan-shift simulation of the eight chains and the project's measurement of
+the routed clock skew, insertion delay and return-bus register count were not
+run in this pass.
