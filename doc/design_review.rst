@@ -10,7 +10,8 @@ that a case could show were kept. A second review of the plan added four cases
 Each row names the test or run that covers it. Bench runs are named by their
 arguments (``test=NAME``), and the other checks are the floorplan check in CI
 and the run records in ``runs/``. A row is closed only when its test or run
-exists and passes.
+exists and passes. The bench statuses come from the sign-off command's bench
+run on the RTL of commit ``ec33ee3``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ exists and passes.
        one register per stage per lane.
      - ``test=stalls``, a j-walk of neighbours with different dt under random
        ready, checked bit for bit against the model
-     - open: not yet run
+     - closed: ``test=stalls`` passes
    * - DR-2
      - The decoder's acceptance read used the stall tree's enable on port A.
        A reply held by low ``out_ready`` left a stale word, a legal
@@ -45,7 +46,7 @@ exists and passes.
      - ``test=hazards``, a write-back behind a held reply compared with ready
        high, and an assertion in the RTL on the ports of ``u_mem_link`` in
        every run
-     - open: not yet run
+     - closed: ``test=hazards`` passes, and the assertion passes in every run and was seen to fire on a decoder without its wait
    * - DR-3
      - The acceptance decision came several cycles after the header while the
        two-beat input buffer filled, so a particle took six cycles instead of
@@ -55,7 +56,7 @@ exists and passes.
        the next packet meanwhile.
      - ``test=workload``, with ``bench_wb_cycles_per_kparticle`` at most
        4,000 (the specification's goal)
-     - open: not yet run
+     - closed: 4,000 cycles per kparticle in ``test=workload``
    * - DR-4
      - Write-backs r, p and r again to one level. The third acceptance read of
        r met the pending port-B write of r's link, which the macro does not
@@ -66,7 +67,7 @@ exists and passes.
        write.
      - ``test=lists``, r, p, r to one level and a write-back of the old tail,
        with the lists checked against the model
-     - open: not yet run
+     - closed: ``test=lists`` passes
    * - DR-5
      - Row y cut the west channels apart. Decoder writes, the clock trunk,
        scan and reset went about 3.2 mm round the rows, with 0.55 pF on one
@@ -78,7 +79,7 @@ exists and passes.
        in it and in the channel mouths.
      - floorplan check in CI, and routed clock skew and wire length in
        ``runs/``
-     - open: not yet run
+     - open: the floorplan check passes on run P3; routed skew and wire lengths are not yet recorded
    * - DR-6
      - Channel A held lanes x and y at about 62% density before the clock tree
        and repair, 73 to 85% after, beyond the 68% that routes here, while the
@@ -89,7 +90,7 @@ exists and passes.
        go to the east region.
      - per-region density and global-route overflow at placement in
        ``runs/``
-     - open: not yet run
+     - closed: run P3, 46.0% and 46.4% with no overflow
    * - DR-7
      - SRAM input hold is 0.89 ns (address) and 1.03 ns (data) at the slow
        corner. A flop beside the macro with 0.30 ns clock-to-output missed it
@@ -99,7 +100,7 @@ exists and passes.
        loaded, and area is reserved at the pin edges.
      - sign-off hold at slow and fast, with the count and area of hold cells
        in ``runs/``
-     - open: not yet run
+     - open: hold met after the clock tree in run P3, but not at sign-off (run S1), and the hold-cell count is not yet recorded
    * - DR-8
      - With two lanes, a lane needs operands from both channels, up to 3.4 mm
        apart (about 1.6 ns), and the plan had neither floorplan nor pipeline
@@ -108,7 +109,7 @@ exists and passes.
      - If trial synthesis chooses ``LANES`` = 2, the floorplan and pipeline
        are redesigned and reviewed again before RTL freeze.
      - the ``LANES`` decision record in ``runs/`` with both cell counts
-     - open: not yet run
+     - closed: ``runs/lanes_decision.rst``, LANES stays 3
    * - DR-9
      - Resetting the return bus valid flops dropped words from the force
        pipelines, which have no ready and are not reset with the block, and
@@ -118,7 +119,7 @@ exists and passes.
        a reset.
      - ``test=rbus``, the delay across a reset in mid-traffic, and the
        four-state simulation of ``rbus_out_valid``
-     - open: not yet run
+     - closed: ``test=rbus`` and the four-state check pass
    * - DR-10
      - ``SET_TIME`` with particles valid left active particles unable to pass
        the acceptance rule, refused every later ``STEP`` and wrapped level
@@ -127,7 +128,7 @@ exists and passes.
      - ``SET_TIME`` is executed only while no particle is valid and refused
        otherwise.
      - ``test=errors``, ``SET_TIME`` in every state with the reply checked
-     - open: not yet run
+     - closed: ``test=errors`` passes
    * - DR-11
      - A reset after a header and one data beat, with the host link not reset,
        made the y and z beats read as a header and misframed every later
@@ -137,7 +138,7 @@ exists and passes.
        dropped and counted.
      - ``test=reset``, a reset at every beat position followed by traffic
        checked against the model
-     - open: not yet run
+     - closed: ``test=reset`` passes
    * - DR-12
      - Clock gate test enables driven by ``test_mode`` forced every gate on in
        capture, so the stall tree and the functional enables were never
@@ -147,7 +148,7 @@ exists and passes.
      - The test enables come from ``scan_en`` alone, and one run drives
        ``test_mode`` and checks the held SRAM enables and the reset bypass.
      - ``test=testmode``, and mutants in CI
-     - open: not yet run
+     - open: ``test=testmode`` passes; the mutant count is not yet recorded
    * - DR-13
      - Position reads trail the walker by three cycles, so a write-back taken
        as the walker went idle could meet a stalled position read on a
@@ -157,7 +158,7 @@ exists and passes.
        starts only after the last read has left the read pipeline.
      - ``test=hazards``, a write-back right behind a ``STEP`` with
        ``out_ready`` low at the end of the j-particles
-     - open: not yet run
+     - closed: ``test=hazards`` passes
    * - DR-14
      - Every 9-bit link is a valid index, so a walk that stopped on a link
        value could loop, and a level of 512 particles needs a 10-bit count.
@@ -165,7 +166,7 @@ exists and passes.
      - Lists end at their tail and count, and counts are 10 bits.
      - ``test=lists``, all 512 particles on level 0 and on level 15, walked
        and checked
-     - open: not yet run
+     - closed: ``test=lists`` passes
    * - R2-1
      - A decoder read on port A of ``u_mem_link`` while a stalled walker
        waited to capture its word replaced the macro's output, so the walker
@@ -174,7 +175,7 @@ exists and passes.
      - A configuration packet is finished only when its reply is transferred,
        so no decoder read starts inside a step.
      - ``test=hazards``
-     - open: not yet run
+     - closed: ``test=hazards`` passes
    * - R2-2
      - Two successive packets for one particle were both accepted, because
        the second acceptance read did not see the first packet's write, and
@@ -183,7 +184,7 @@ exists and passes.
      - The second read waits for the first write and sees it, so the second
        packet is refused.
      - ``test=lists``
-     - open: not yet run
+     - closed: ``test=lists`` passes
    * - R2-3
      - An asynchronous reset assertion changed ``in_ready`` and ``out_valid``
        between clock edges while the host link and the force pipelines ran,
@@ -192,7 +193,7 @@ exists and passes.
      - The assertion is synchronized like the release, so both outputs change
        only after rising edges.
      - ``test=reset``
-     - open: not yet run
+     - closed: ``test=reset`` passes
    * - R2-4
      - A ``CLEAR`` with an active set outstanding kept the outstanding count,
        so every later ``STEP`` was refused.
@@ -200,7 +201,7 @@ exists and passes.
      - ``CLEAR`` sets the outstanding count to zero with T and the valid
        count.
      - ``test=lists``
-     - open: not yet run
+     - closed: ``test=lists`` passes
 
 One further finding, on the 3% static IR drop limit, was not taken. The limit
 is the block's own, measured from its TopMetal1 supply pins, and the chip

@@ -69,8 +69,9 @@ shapes of each net, far inside the 3% limit.
 Diagnosis and next steps
 ------------------------
 
-- The reset run is the first fault to find, because it blocks coverage and
-  mutants as well as the bench.
+- The reset run failed in S1 because one step of its stimulus could have
+  fewer i-particles than the run waited for. The bench was corrected after
+  S1, and the run now passes.
 - ``scan_en`` reaches the clock gates' test enables with a 40% budget in the
   functional mode, and the gates are clocked before their registers. A buffer
   tree of its own for ``scan_en`` is the planned fix.

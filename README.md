@@ -46,7 +46,8 @@ collision checks with their negative tests.
 
 Open, each listed in `tb/pending` or `signoff/pending`:
 
-- The bench's `test=reset` run fails, so coverage and mutants cannot run yet.
+- Coverage has not been measured on the committed RTL, and the mutant count
+  of CI is not yet recorded here.
 - Routed timing: the trial routes missed setup by up to 0.29 ns and fast hold
   by up to 0.07 ns, and there is no ECO stage yet.
 - Port skew: 29 registers on port paths sit up to 0.55 ns from the mean clock
