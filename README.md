@@ -31,6 +31,7 @@ says otherwise. Run names refer to `runs/runs.rst`.
 | Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
 | Random `out_ready` over 20,000 cycles | same output as ready high | same | bench `test=stalls` |
 | Return bus delay | exactly two cycles | two cycles | bench `test=rbus` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI selection, commit `ec33ee3` |
 | Routed timing, sign-off | setup and hold met at every corner | not met: see the first-pass record | S1 |
 | Static IR drop | 3% per rail | measured in S1 only, on an older netlist | S1 |
 | Sign-off | SIGNOFF PASS | not signed off | S1 |
@@ -44,16 +45,27 @@ flow library through GDS; the trial placement on the planned floorplan within
 5% of the period (`runs/placement.rst`); the floorplan, four-state and
 collision checks with their negative tests.
 
-Open, each listed in `tb/pending` or `signoff/pending`:
+Open. The sign-off misses are listed with their figures in
+`runs/first_pass.rst`; `tb/pending` is empty and there is no `signoff/pending` yet,
+because CI runs only the function checks, which pass.
 
-- Coverage has not been measured on the committed RTL, and the mutant count
-  of CI is not yet recorded here.
+- Coverage has not been measured on the committed RTL.
+- Seven mutants of the CI selection survive. Three change only low bits that
+  reach a result through a rounding carry or a level that the runs leave
+  empty (a lane's partial product, ``detach_mask[8]``, ``emptied[8]``), and
+  need directed arithmetic and level tests. Two hold a coefficient memory's
+  read enable high, which rereads the held address during a stall. One drops
+  the decoder's wait for a pending old-tail write, which the kit's behavioural
+  model does not punish; the collision assertion catches it in the bench, but
+  mutants are judged without assertions. One inverts the CLEAR term of the
+  input hold, which no run yet distinguishes.
 - Routed timing: the trial routes missed setup by up to 0.29 ns and fast hold
   by up to 0.07 ns, and there is no ECO stage yet.
 - Port skew: 29 registers on port paths sit up to 0.55 ns from the mean clock
   arrival, over the 0.5 ns that the sign-off command allows.
 - Scan-shift simulation through the eight chains, the routed measurement
-  script, RTL freeze and the hand-off views.
+  script, the ECO stage, RTL freeze and the hand-off views (LEF, Liberty
+  timing models).
 
 The design is not signed off.
 
