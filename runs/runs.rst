@@ -21,6 +21,7 @@ S1     F1 under ``signoff``         signoff see record  n/a       n/a       n/a 
 F2     split Booth lane, R2         route   -0.098      n/a       -0.049    0            0 router  531,946     first pass
 P3     committed RTL, R2            cts     +0.002      0.000     +0.049    0            n/a       530,999     placement
 F3     committed RTL, R2            route   -0.683      n/a       -0.025    0            0 router  530,999     first pass
+S3     F3 under ``signoff``         signoff -0.987      -8.08     -0.019    n/a          not run   530,999     first pass
 =====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is

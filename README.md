@@ -27,14 +27,14 @@ says otherwise. Run names refer to `runs/runs.rst`.
 | Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.2% | P3 |
 | Channel density after repair | at most 60% | 46.0% (A), 46.4% (B) | P3 |
 | Global-route overflow, placed | none | 0 | P3 |
-| j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload` |
-| Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
-| Random `out_ready` over 20,000 cycles | same output as ready high | same | bench `test=stalls` |
-| Return bus delay | exactly two cycles | two cycles | bench `test=rbus` |
+| j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload`, commit `ec33ee3` |
+| Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload`, commit `ec33ee3` |
+| Random `out_ready` over 20,000 cycles | same output as ready high | same | bench `test=stalls`, commit `ec33ee3` |
+| Return bus delay | exactly two cycles | two cycles | bench `test=rbus`, commit `ec33ee3` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI selection, commit `ec33ee3` |
-| Routed timing, sign-off | setup and hold met at every corner | not met: see the first-pass record | S1 |
-| Static IR drop | 3% per rail | measured in S1 only, on an older netlist | S1 |
-| Sign-off | SIGNOFF PASS | not signed off | S1 |
+| Routed timing, sign-off | setup and hold met at every corner | setup -0.987 ns (`out_ready` to `u_mem_pos_z` enable), hold -0.019 ns at fast | S3 |
+| Static IR drop | 3% per rail | 0.06% on VDD and VSS, on the earlier trial F1 | S1 |
+| Sign-off | SIGNOFF PASS | not signed off | S3 |
 
 ## What is closed and what is open
 
@@ -59,10 +59,11 @@ because CI runs only the function checks, which pass.
   model does not punish; the collision assertion catches it in the bench, but
   mutants are judged without assertions. One inverts the CLEAR term of the
   input hold, which no run yet distinguishes.
-- Routed timing: the trial routes missed setup by up to 0.29 ns and fast hold
-  by up to 0.07 ns, and there is no ECO stage yet.
-- Port skew: 29 registers on port paths sit up to 0.55 ns from the mean clock
-  arrival, over the 0.5 ns that the sign-off command allows.
+- Routed timing: the committed RTL's route (F3) misses setup by 0.99 ns at
+  sign-off on the stall tree to the farthest macro enable, and fast hold by
+  0.02 ns; there is no ECO stage yet. Electrical limits (slew, capacitance,
+  one clock buffer with 16 sinks) also fail.
+- Port skew failed on the earlier trial (S1) and passes on F3 (S3).
 - Scan-shift simulation through the eight chains, the routed measurement
   script, the ECO stage, RTL freeze and the hand-off views (LEF, Liberty
   timing models).
