@@ -90,6 +90,9 @@ module witham_bts_tb;
   int sweeps_done;
   bit took_since_release;
   bit expect_ready_at_first_low;
+  bit clear_window;
+  int clear_low_run;
+  int clear_low_longest;
   longint first_take_offset;
 
   // Stimulus policy
@@ -236,12 +239,23 @@ module witham_bts_tb;
     end
   endfunction
 
+  // Value whose product with a small power-of-two dt lies next to a rounding tie
+  function automatic bit [63:0] near_tie();
+    bit [63:0] value;
+    value = (64'h4000 >> random_below(3)) + small_signed(3);
+    return chance(50) ? value : -value;
+  endfunction
+
   function automatic axis_t random_axis();
     axis_t axis;
     int style;
-    style = coef_mix == 0 ? 0 : random_below(10);
+    style = coef_mix == 0 ? 0 : random_below(11);
     axis.position = random64();
-    if (style < 6) begin
+    if (style == 10) begin
+      axis.velocity = 24'(near_tie());
+      axis.half_accel = chance(50) ? 16'(near_tie()) : 16'(near_tie() >> 1);
+      axis.sixth_jerk = 12'(small_signed(3));
+    end else if (style < 6) begin
       axis.velocity = 24'(random64());
       axis.half_accel = 16'(random64());
       axis.sixth_jerk = 12'(random64());
@@ -438,6 +452,11 @@ module witham_bts_tb;
     end
     if (feed_model)
       check.put_beat(drove_in_data);
+    if (drove_in_data[127] && drove_in_data[126:124] == KIND_CLEAR) begin
+      clear_window = 1'b1;
+      clear_low_run = 0;
+      clear_low_longest = 0;
+    end
   endfunction
 
   function automatic void take_word();
@@ -612,6 +631,21 @@ module witham_bts_tb;
       end
       if (seen_out_valid && !drove_out_ready && !may_act && (!cur_out_valid || cur_out_data != seen_out_data))
         fail("word withdrawn or changed while out_ready was low");
+    end
+
+    // Require in_ready low through the sweep of a CLEAR before its reply
+    if (clear_window) begin
+      clear_low_run = cur_in_ready ? 0 : clear_low_run + 1;
+      if (clear_low_run > clear_low_longest)
+        clear_low_longest = clear_low_run;
+      if (guaranteed || test_quiet != 0) begin
+        clear_window = 1'b0;
+      end else if (cur_out_valid && cur_out_data[274:273] == TAG_STATUS && cur_out_data[18:16] == KIND_CLEAR) begin
+        clear_window = 1'b0;
+        if (clear_low_longest < 511)
+          fail($sformatf("in_ready low for only %0d cycles in a row between a CLEAR and its reply",
+                         clear_low_longest));
+      end
     end
 
     seen_in_ready = cur_in_ready;
@@ -1383,7 +1417,7 @@ module witham_bts_tb;
     int q;
     int s;
     int t;
-    watchdog_edges = 40000;
+    watchdog_edges = 80000;
     ready_mode = READY_HIGH;
     in_gap_percent = 0;
     start_run();
@@ -1403,6 +1437,19 @@ module witham_bts_tb;
     add_config(KIND_STEP);
     wait_idle();
     progress("512 particles walked on level 0 and on level 15");
+    add_config(KIND_CLEAR);
+    wait_idle();
+
+    // Walk each level alone, from level 0 to level 15
+    void'(add_population(3, 0, 0));
+    for (int level = 0; level < 16; level++) begin
+      add_config(KIND_STEP);
+      if (level < 15)
+        foreach (plan.active[k])
+          add_particle(plan.active[k], level + 1, corrected_axes(plan.active[k]));
+    end
+    wait_idle();
+    progress("each level walked alone");
     add_config(KIND_CLEAR);
     wait_idle();
 
@@ -1456,6 +1503,17 @@ module witham_bts_tb;
     void'(add_write_backs(20));
     add_config(KIND_STEP);
     wait_idle();
+
+    // Each level alone: detached, walked, emptied and filled again
+    for (int level = 0; level < 16; level++) begin
+      add_config(KIND_CLEAR);
+      void'(add_population(3, level, level));
+      add_config(KIND_STEP);
+      void'(add_write_backs(0));
+      add_config(KIND_STEP);
+      wait_idle();
+    end
+    progress("every level detached and refilled on its own");
     finish_run();
   endtask
 
@@ -1704,6 +1762,9 @@ module witham_bts_tb;
     took_since_release = 1'b1;
     first_take_offset = 0;
     expect_ready_at_first_low = 1'b0;
+    clear_window = 1'b0;
+    clear_low_run = 0;
+    clear_low_longest = 0;
 
     // Stimulus policy
     ready_mode = READY_HIGH;

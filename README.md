@@ -31,7 +31,7 @@ says otherwise. Run names refer to `runs/runs.rst`.
 | Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload`, commit `ec33ee3` |
 | Random `out_ready` over 20,000 cycles | same output as ready high | same | bench `test=stalls`, commit `ec33ee3` |
 | Return bus delay | exactly two cycles | two cycles | bench `test=rbus`, commit `ec33ee3` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI selection, commit `ec33ee3` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | CI selection, bench of this commit |
 | Routed timing, sign-off | setup and hold met at every corner | setup -0.987 ns (`out_ready` to `u_mem_pos_z` enable), hold -0.019 ns at fast | S3 |
 | Static IR drop | 3% per rail | 0.06% on VDD and VSS, on the earlier trial F1 | S1 |
 | Sign-off | SIGNOFF PASS | not signed off | S3 |
@@ -50,15 +50,15 @@ Open. The sign-off misses are listed with their figures in
 because CI runs only the function checks, which pass.
 
 - Coverage has not been measured on the committed RTL.
-- Seven mutants of the CI selection survive. Three change only low bits that
-  reach a result through a rounding carry or a level that the runs leave
-  empty (a lane's partial product, ``detach_mask[8]``, ``emptied[8]``), and
-  need directed arithmetic and level tests. Two hold a coefficient memory's
-  read enable high, which rereads the held address during a stall. One drops
-  the decoder's wait for a pending old-tail write, which the kit's behavioural
+- Five mutants of the CI selection survive. One changes a low bit of a
+  lane's partial product that reaches a result only through a rounding carry,
+  and needs a directed arithmetic run. Two hold a coefficient memory's read
+  enable high, which rereads the held address during a stall. One drops the
+  decoder's wait for a pending old-tail write, which the kit's behavioural
   model does not punish; the collision assertion catches it in the bench, but
   mutants are judged without assertions. One inverts the CLEAR term of the
-  input hold, which no run yet distinguishes.
+  input hold, which no run yet distinguishes. Two earlier survivors on level
+  8 are caught since the lists run walks every level on its own.
 - Routed timing: the committed RTL's route (F3) misses setup by 0.99 ns at
   sign-off on the stall tree to the farthest macro enable, and fast hold by
   0.02 ns; there is no ECO stage yet. Electrical limits (slew, capacitance,
