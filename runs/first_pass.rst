@@ -70,8 +70,8 @@ Sign-off run S3 on F3
 ---------------------
 
 S3 is the same whole run on F3, which holds the committed RTL. It was still
-running (gate-level simulation, coverage, mutants, power, drop and DRC) when
-these figures were taken, so only the checks below have a result.
+running (mutants and DRC) when these figures were taken, so only the checks
+below have a result.
 
 =========================  ========  ===================================================
 Checks                     Result    Finding
@@ -82,9 +82,12 @@ placement, lvs, grid,
 routing, antenna,
 parasitics, corners,
 crossings, constrained,
-clocks, exceptions, sdc
-bench                      fail      only because the row for ``test=reset`` was still in
-                                     ``tb/pending`` when S3 started; every run passed
+clocks, exceptions, sdc,
+power, ir
+bench, gatesim, coverage   fail      only because rows for the reset run were still in
+                                     ``tb/pending`` when S3 started; every run passed on
+                                     the RTL and on both netlists, and coverage met its
+                                     line and branch bars
 slack                      fail      setup -0.987 ns at slow, ``out_ready`` to
                                      ``u_mem_pos_z`` enable, 47 endpoints; hold
                                      -0.019 ns at fast, one endpoint
@@ -98,7 +101,7 @@ The command's line for setup::
     fail setup/func/slow_1p08V_125C: -0.98727 ns (at least 0), out_ready to
       u_mem_pos_z/u_macro/A_MEN; 47 of 13054 endpoints miss, by 8.082 ns in all
 
-Port skew now passes. The worst miss is the risk that the plan named: the
+Port skew now passes, and the static drop is 0.06% on VDD and 0.05% on VSS. The worst miss is the risk that the plan named: the
 stall tree from ``out_ready`` to the farthest macro enable. At placement this
 path had +1.195 ns; after routing a single buffer drives the enable of
 ``u_mem_pos_z`` with a 3.5 ns slew, so the fix lies in the repair after the

@@ -33,7 +33,7 @@ says otherwise. Run names refer to `runs/runs.rst`.
 | Return bus delay | exactly two cycles | two cycles | bench `test=rbus`, commit `ec33ee3` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | CI selection, bench of this commit |
 | Routed timing, sign-off | setup and hold met at every corner | setup -0.987 ns (`out_ready` to `u_mem_pos_z` enable), hold -0.019 ns at fast | S3 |
-| Static IR drop | 3% per rail | 0.06% on VDD and VSS, on the earlier trial F1 | S1 |
+| Static IR drop | 3% per rail | 0.06% on VDD, 0.05% on VSS | S3 |
 | Sign-off | SIGNOFF PASS | not signed off | S3 |
 
 ## What is closed and what is open
@@ -49,7 +49,7 @@ Open. The sign-off misses are listed with their figures in
 `runs/first_pass.rst`; `tb/pending` is empty and there is no `signoff/pending` yet,
 because CI runs only the function checks, which pass.
 
-- Coverage has not been measured on the committed RTL.
+- Coverage met its bars in the sign-off run S3 but is not yet part of CI.
 - Five mutants of the CI selection survive. One changes a low bit of a
   lane's partial product that reaches a result only through a rounding carry,
   and needs a directed arithmetic run. Two hold a coefficient memory's read
