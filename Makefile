@@ -16,9 +16,9 @@ test: function place early check-floorplan check-four-state check-four-state-rtl
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb

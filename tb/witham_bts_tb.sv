@@ -556,11 +556,11 @@ module witham_bts_tb;
       may_act = guaranteed;
       limit = 512;
     end else begin
-      guaranteed = !rst_history[1] && !rst_history[2];
+      guaranteed = !rst_history[1];
       may_act = !rst_history[1] || !rst_history[2];
       limit = 514;
     end
-    taking_hold = !rst_history[1] && (rst_history[2] || rst_history[3]);
+    taking_hold = !rst_history[1] && rst_history[2];
 
     // Reset from idle must not reach in_ready before the synchronizer
     if (expect_ready_at_first_low && !rst_history[0] && rst_history[1]) begin
