@@ -10,7 +10,8 @@ include scripts/checks.mk
 .PHONY: test bench function early signoff
 
 # Continuous integration: function, placement, constraints, floorplan, own checks
-test: function place early check-floorplan check-four-state check-four-state-rtl check-selftest
+test: function place early check-floorplan check-four-state check-four-state-rtl check-selftest \
+  check-scan-shift-place check-scan-shift-selftest
 
 # Bench only, for quick work on the RTL
 bench:
@@ -24,6 +25,19 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Full build and sign-off
+# Full build, the own checks on the routed design, and the whole sign-off run,
+# recorded in runs/signoff.csv. Both parts run, and either failing fails.
 signoff: final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	@status=0; \
+	$(MAKE) --no-print-directory routed-checks || status=1; \
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	exit $$status
+
+# Own checks on the final database and netlist
+.PHONY: routed-checks
+routed-checks:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_BUILD)/final/witham_bts.odb \
+	  CHECK_REPORT=runs/routed_floorplan_check.txt
+	$(MAKE) --no-print-directory check-four-state NETLIST=$(FLOW_BUILD)/final/witham_bts.v
+	$(MAKE) --no-print-directory check-scan-shift
+	$(MAKE) --no-print-directory measure-routed

@@ -348,7 +348,11 @@ A ``CLEAR`` starts the sweep after the writes of every earlier packet are done.
 The sweep writes zero to the 512 link entries in 512 consecutive cycles,
 empties every level and sets T, the valid count and the outstanding count to
 zero. ``in_ready`` is low from the start of the sweep to its end, and the reply
-is loaded after the last write. Beats that were in the input buffer when the
+is loaded after the last write. With the input buffer empty and no write
+pending, a ``CLEAR`` header transferred at edge h is taken by the decoder at
+edge h+1, and ``in_ready`` is low after edge h+1 until the sweep ends. At most
+one more beat, offered in the cycle after the header, is taken before the
+sweep. In idle, with the buffer empty and no sweep, ``in_ready`` is high. Beats that were in the input buffer when the
 sweep started stay there, and beats that you offer during the sweep are taken
 after it. All of them wait until the ``CLEAR`` reply has been transferred, and
 their packets then see the cleared state, with T at zero, no valid particle
@@ -388,5 +392,10 @@ With ``test_mode`` high, the enables of all seven memories are held low and
 rising edge, from ``scan_in[k]`` to ``scan_out[k]`` for chain k. The eight
 chains are balanced within one flop. In the RTL, ``scan_out`` is tied low,
 because the chains exist only after scan insertion. The packet and particle
-ports have no function while ``test_mode`` is high. After test mode, you must
-reset the block before functional traffic.
+ports have no function while ``test_mode`` is high. In test mode ``rst_n``
+reaches the registers' reset pins directly, so the block is in reset while
+``rst_n`` is low, and outputs can change between edges. Because the memory enables are held low, the sweep that
+follows such a reset clears no link entry, so it does not count as the reset
+after test mode. After test mode, you must reset the block with ``test_mode``
+low, for at least the minimum length given in the Reset section, before
+functional traffic.

@@ -440,7 +440,7 @@ record "scan enables" "$enabled of [llength $scan_flops] from scan_en" "all" [ex
 # Write the results table
 file mkdir [file dirname $report]
 set channel [open $report w]
-puts $channel "Floorplan and scan check of $odb"
+puts $channel "Floorplan and scan check of $odb, written by scripts/check_floorplan.tcl"
 puts $channel "Starting utilization counted on $floorplan_odb"
 puts $channel ""
 puts $channel [format "%-28s %-48s %-30s %s" check measured target result]

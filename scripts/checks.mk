@@ -37,3 +37,23 @@ bench-lanes2:
 .PHONY: check-collision-selftest
 check-collision-selftest:
 	tests/cases/link_collision.sh
+
+# Scan shift through every chain, on the placed and on the final netlist
+SCAN_SHIFT_DIR ?= build/scan_shift
+FINAL_NETLIST ?= $(FLOW_BUILD)/final/witham_bts.v
+.PHONY: check-scan-shift check-scan-shift-place check-scan-shift-selftest
+
+$(SCAN_SHIFT_DIR)/place/witham_bts.v: $(CHECK_ODB)
+	mkdir -p $(@D)
+	SCAN_SHIFT_ODB=$< SCAN_SHIFT_NETLIST=$@ openroad -no_init -threads 1 -exit scripts/scan_shift_netlist.tcl
+
+check-scan-shift-place: $(SCAN_SHIFT_DIR)/place/witham_bts.v
+	NETLIST=$< SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/place scripts/scan_shift.sh
+
+check-scan-shift: $(FINAL_NETLIST)
+	NETLIST=$< SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final scripts/scan_shift.sh
+
+# Scan shift check seen to fail on crossed and short chains
+check-scan-shift-selftest: $(SCAN_SHIFT_DIR)/place/witham_bts.v
+	NETLIST=$< tests/cases/scan_shift_broken_chain.sh
+	NETLIST=$< tests/cases/scan_shift_short_chain.sh
