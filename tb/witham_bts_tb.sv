@@ -94,6 +94,10 @@ module witham_bts_tb;
   int clear_low_run;
   int clear_low_longest;
   longint first_take_offset;
+  bit clear_timing_armed;
+  bit clear_timing;
+  longint clear_edge;
+  int clear_timed_low;
 
   // Stimulus policy
   int ready_mode;
@@ -456,6 +460,12 @@ module witham_bts_tb;
       clear_window = 1'b1;
       clear_low_run = 0;
       clear_low_longest = 0;
+      if (clear_timing_armed) begin
+        clear_timing_armed = 1'b0;
+        clear_timing = 1'b1;
+        clear_edge = edges;
+        clear_timed_low = 0;
+      end
     end
   endfunction
 
@@ -645,6 +655,21 @@ module witham_bts_tb;
         if (clear_low_longest < 511)
           fail($sformatf("in_ready low for only %0d cycles in a row between a CLEAR and its reply",
                          clear_low_longest));
+      end
+    end
+
+    // Time in_ready against a CLEAR taken from idle (Witham-BTS interface, The clearing sweep)
+    if (clear_timing && edges > clear_edge) begin
+      if (guaranteed || test_quiet != 0) begin
+        clear_timing = 1'b0;
+      end else if (cur_in_ready !== 1'b0) begin
+        fail($sformatf("in_ready high after edge h+%0d of a CLEAR taken from idle at edge h", edges - clear_edge));
+      end else begin
+        clear_timed_low++;
+        if (clear_timed_low == 511) begin
+          clear_timing = 1'b0;
+          progress($sformatf("in_ready low from edge h+1 to h+511 of a CLEAR taken from idle at edge h=%0d", clear_edge));
+        end
       end
     end
 
@@ -878,6 +903,29 @@ module witham_bts_tb;
       fail("in_ready low while the block is idle");
     expect_ready_at_first_low = 1'b1;
     reset_block(3, 1'b1);
+  endtask
+
+  // Send a CLEAR, and a STATUS right behind it, into an empty buffer with no write pending
+  task automatic clear_from_idle();
+    int gap;
+    wait_idle();
+    ticks(6);
+
+    // Require in_ready high in idle (Witham-BTS interface, The clearing sweep)
+    if (!seen_in_ready)
+      fail("in_ready low while the block is idle");
+
+    // Offer the STATUS in the cycle after the CLEAR
+    gap = in_gap_percent;
+    in_gap_percent = 0;
+    clear_timing_armed = 1'b1;
+    add_config(KIND_CLEAR);
+    add_config(KIND_STATUS);
+    wait_input();
+    in_gap_percent = gap;
+    wait_idle();
+    if (clear_timing_armed || clear_timing)
+      fail("bench: the CLEAR from idle was not timed");
   endtask
 
   task automatic wait_for_j(int number);
@@ -1335,6 +1383,7 @@ module witham_bts_tb;
     add_stray(1);
     add_config(KIND_STEP);
     wait_idle();
+    clear_from_idle();
     finish_run();
   endtask
 
@@ -1514,6 +1563,7 @@ module witham_bts_tb;
       wait_idle();
     end
     progress("every level detached and refilled on its own");
+    clear_from_idle();
     finish_run();
   endtask
 
@@ -1765,6 +1815,10 @@ module witham_bts_tb;
     clear_window = 1'b0;
     clear_low_run = 0;
     clear_low_longest = 0;
+    clear_timing_armed = 1'b0;
+    clear_timing = 1'b0;
+    clear_edge = 0;
+    clear_timed_low = 0;
 
     // Stimulus policy
     ready_mode = READY_HIGH;
