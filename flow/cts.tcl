@@ -14,6 +14,8 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -balance_levels \
   -dont_use_dummy_load
 repair_clock_nets
+source flow/clock_split.tcl
+global_connect
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree
@@ -22,7 +24,7 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 
 # Repair setup, then hold with both corners loaded
-repair_timing -setup -skip_last_gasp
+repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

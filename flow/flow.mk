@@ -36,7 +36,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route final flow-clean
+.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco final flow-clean
 .PHONY: flow-force
 
 synth: $(FLOW_BUILD)/synth/witham_bts.v
@@ -45,6 +45,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: place-check
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/final/witham_bts.gds
 
 # Synthesis, with three lanes for the layout and two for counting
@@ -103,7 +104,7 @@ place-early: $(FLOW_BUILD)/3_place.odb
 
 # Clock tree and its repair
 $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl $(FLOW_STAMPS)/place.sum)
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_split.tcl $(FLOW_STAMPS)/place.sum)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sum | $(FLOW_BUILD)/3_place.odb
 	$(call flow_run,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
@@ -115,11 +116,18 @@ $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum flow-force
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route.sum | $(FLOW_BUILD)/4_cts.odb
 	$(call flow_run,5_route,$(OPENROAD_RUN) flow/route.tcl)
 
-# Filler, final database and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/route.sum)
+# Repair on the extracted routed wires
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/eco.tcl $(FLOW_STAMPS)/route.sum)
 
-$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_route.odb
+	$(call flow_run,5_eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+# Final database and GDS
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/eco.sum)
+
+$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_eco.odb
 	$(call flow_run,6_finish,$(OPENROAD_RUN) flow/finish.tcl)
 	$(call flow_run,6_gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final/witham_bts.def \
 	  -rd gds=$@ -rd platform=$(FLOW_PLATFORM) -rd lefs="$(FLOW_LEFS)" \

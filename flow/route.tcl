@@ -16,10 +16,15 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair with global-route parasitics, then reroute what changed
+# Repair with global-route parasitics, then reroute what changed. Setup is
+# repaired by sizing only, because rebuffering here strung 36 single-load
+# buffers in a row on one adder path (-0.56 ns after routing). Slew is
+# repaired again after it, because an earlier route's buffer removal left a
+# 3.5 ns slew on a macro enable.
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+repair_timing -setup -sequence "sizeup,swap"
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

@@ -60,3 +60,42 @@ proc floorplan_regions {} {
     channel_b [list $west_x $top_z $east_x $bottom_y] \
     east_region [list $east_x $core_yMin $core_xMax $core_yMax]]
 }
+
+# Extract the routed wires and annotate each corner. Sign-off times the slow
+# corner with maximum RC and the fast one with minimum RC, about 11% either
+# side of the extraction rules. adjust_rc scales the values in place, so the
+# fast factor is taken relative to the slow one, and the wires must not be
+# extracted again in the same session.
+proc extract_corners {folder} {
+  file mkdir $folder
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $folder/nominal.spef
+  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+  write_spef $folder/slow.spef
+  set factor [expr {0.89 / 1.11}]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $folder/fast.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
+
+# Report slack, the worst paths and the electrical misses of a stage
+proc report_stage {name} {
+  set summary [open $::report_dir/${name}_summary.txt w]
+  foreach corner {slow fast} {
+    puts $summary "$corner worst setup slack [format %.3f [worst_slack -max -corner $corner]] ns"
+    puts $summary "$corner total negative slack [format %.3f [total_negative_slack -max -corner $corner]] ns"
+    puts $summary "$corner worst hold slack  [format %.3f [worst_slack -min -corner $corner]] ns"
+  }
+  puts $summary "slew violations          [sta::max_slew_violation_count]"
+  puts $summary "capacitance violations   [sta::max_capacitance_violation_count]"
+  close $summary
+  puts [exec cat $::report_dir/${name}_summary.txt]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout cap slew} -digits 3 > $::report_dir/${name}_setup.txt
+  report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack -fields {fanout cap slew} -digits 3 > $::report_dir/${name}_hold.txt
+  report_check_types -max_slew -max_capacitance -violators > $::report_dir/${name}_electrical.txt
+}
