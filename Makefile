@@ -41,3 +41,4 @@ routed-checks:
 	$(MAKE) --no-print-directory check-four-state NETLIST=$(FLOW_BUILD)/final/witham_bts.v
 	$(MAKE) --no-print-directory check-scan-shift
 	$(MAKE) --no-print-directory measure-routed
+	$(MAKE) --no-print-directory check-measure-selftest

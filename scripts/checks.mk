@@ -57,3 +57,22 @@ check-scan-shift: $(FINAL_NETLIST)
 check-scan-shift-selftest: $(SCAN_SHIFT_DIR)/place/witham_bts.v
 	NETLIST=$< tests/cases/scan_shift_broken_chain.sh
 	NETLIST=$< tests/cases/scan_shift_short_chain.sh
+
+# Routed figures that the sign-off command does not judge, written to runs/
+MEASURE_ODB ?= $(FLOW_BUILD)/final/witham_bts.odb
+MEASURE_SELFTESTS := measure_missing_spef measure_added_return_stage
+.PHONY: measure-routed check-measure-selftest
+
+measure-routed: $(FLOW_BUILD)/final/witham_bts.gds
+	MEASURE_ODB=$(MEASURE_ODB) MEASURE_SPEF_SLOW=$(FLOW_BUILD)/final/parasitics/slow.spef \
+	  MEASURE_SPEF_FAST=$(FLOW_BUILD)/final/parasitics/fast.spef \
+	  openroad -no_init -threads 2 -exit scripts/measure_routed.tcl
+
+# Routed measurement seen to fail on a bad input
+check-measure-selftest: $(FLOW_BUILD)/final/witham_bts.gds
+	@failed=""; \
+	for test in $(MEASURE_SELFTESTS); do \
+	  echo "selftest: $$test"; \
+	  MEASURE_ODB=$(MEASURE_ODB) tests/cases/$$test.sh || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "selftest: failed:$$failed"; exit 1; fi
