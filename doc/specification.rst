@@ -419,6 +419,38 @@ flops and by 20% for repair. With a mean lane of 105,866 um2 that is 427.14 um
 above the core's south edge, for an estimated 42.6% in channel A and 42.3% in
 channel B, below the 60% bar.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``e158450``, the last commit that changed
+``rtl/``. A later RTL change needs a reason from a report, a review finding or
+a failing test, written in its commit message. The outline follows from the
+frozen RTL as below, with the figures of the flow's synthesis and floorplan
+steps on that commit.
+
+=========================================  ==============================
+Quantity                                   Value
+=========================================  ==============================
+Synthesized cells                          34,832 (33,290 logic)
+Synthesized standard-cell area             530,999 um2
+Cell area at the floorplan                 558,884 um2
+Macro area, 6 x 150,102 + 150,650          1,051,265 um2
+Core target, (558,884 + 1,051,265) / 0.53  3,038,017 um2
+2:1 core from the target                   2,465.0 x 1,232.5 um
+Core on the row and site grid              2,473.44 x 1,224.72 um
+Die                                        2,494.80 x 1,247.40 um
+Starting utilization                       53.2%
+=========================================  ==============================
+
+The cell area at the floorplan is larger than the synthesized area, because
+the floorplan step replaces ABC's buffers and gives every tie load its own tie
+cell. The die height h is solved from (2h - 2m)(h - 2m) = 3,038,017 um2 with
+the mean margin m = 10.95 um, which gives h = 1,248.9 um. The core height is
+then rounded to 324 rows of 3.78 um (1,224.72 um), the die is the core plus
+11.34 um above and below, and the die width is twice the die height. The core
+width is the die width less 10.56 um on each side, rounded down to the 0.48 um
+site (2,473.44 um).
+
 Pins sit on their interface's edge on Metal3: the packet input, return bus
 exit, clock, reset and scan on the west, the particle output and return bus
 entry on the east. Signals use Metal1 to Metal5. The grid uses Metal5 straps
