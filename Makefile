@@ -33,12 +33,22 @@ signoff: final
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	exit $$status
 
-# Own checks on the final database and netlist
+# Own checks on the final database and netlist, each run even when one before
+# it fails
 .PHONY: routed-checks
+ROUTED_CHECKS := routed-floorplan routed-four-state check-scan-shift measure-routed check-measure-selftest
 routed-checks:
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_BUILD)/final/witham_bts.odb \
-	  CHECK_REPORT=runs/routed_floorplan_check.txt
-	$(MAKE) --no-print-directory check-four-state NETLIST=$(FLOW_BUILD)/final/witham_bts.v
-	$(MAKE) --no-print-directory check-scan-shift
-	$(MAKE) --no-print-directory measure-routed
-	$(MAKE) --no-print-directory check-measure-selftest
+	@failed=""; \
+	for check in $(ROUTED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "routed checks: failed:$$failed"; exit 1; fi; \
+	echo "routed checks: all $(words $(ROUTED_CHECKS)) pass"
+
+.PHONY: routed-floorplan routed-four-state
+routed-floorplan: $(FLOW_BUILD)/final/witham_bts.gds
+	CHECK_ODB=$(FLOW_BUILD)/final/witham_bts.odb CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_1_floorplan.odb \
+	  CHECK_REPORT=runs/routed_floorplan_check.txt openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+routed-four-state: $(FLOW_BUILD)/final/witham_bts.gds
+	NETLIST=$(FLOW_BUILD)/final/witham_bts.v FOUR_STATE_DIR=build/four_state_final scripts/four_state.sh

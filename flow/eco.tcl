@@ -30,8 +30,26 @@ repair_design -slew_margin 15 -cap_margin 15
 
 # Repair setup by sizing only, because rebuffering on routed nets fails to
 # rebuild their trees from the global routes (RSZ-0074)
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.1
 repair_timing -hold -hold_margin 0.04
+
+# Delay rst_n into the synchronizer's first stage by one delay cell. Scan
+# shift times rst_n as a tester input with a hold check there, which this
+# functional session cannot see, and sign-off found it 37 ps short at the
+# fast corner. The functional mode bounds rst_n only by a maximum delay.
+set first_stage [$block findInst {u_reset_sync/stage_first$_DFF_P_}]
+if {$first_stage eq "NULL"} {
+  error "eco: no first synchronizer stage"
+}
+set data [$first_stage findITerm D]
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] reset_hold_delay]
+set delayed [odb::dbNet_create $block reset_hold_net]
+[$delay findITerm A] connect [$data getNet]
+[$delay findITerm X] connect $delayed
+$data disconnect
+$data connect $delayed
+$delay setLocation {*}[$first_stage getLocation]
+$delay setPlacementStatus PLACED
 
 # Free the resized cells, legalize, and release the rest
 foreach inst [$block getInsts] {
