@@ -22,9 +22,17 @@ F2     split Booth lane, R2         route   -0.098      n/a       -0.049    0   
 P3     committed RTL, R2            cts     +0.002      0.000     +0.049    0            n/a       530,999     placement
 F3     committed RTL, R2            route   -0.683      n/a       -0.025    0            0 router  530,999     first pass
 S3     F3 under ``signoff``         signoff -0.987      -8.08     -0.019    n/a          not run   530,999     first pass
+F4     frozen RTL, R2, new route    route   -0.444      -12.0     +0.005    0            0 router  530,999     closure
+E4     F4 after ``5_eco``           eco     +0.015      0.000     +0.041    n/a          0 router  530,999     closure
+S4     E4 under ``signoff``         signoff -0.018      -0.018    -0.037    n/a          see rec.  530,999     closure
+E5     clean clone, margin 0.1 ns   eco     +0.018      0.000     +0.039    n/a          0 router  530,999     closure
+S5     E5 under ``signoff``         signoff -0.016      -0.016    pass      n/a          see rec.  530,999     closure
 =====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
 given as n/a. F1 and F2 routed with no marker from the router's own check.
 F1 and F2 hold an earlier form of the lane multipliers; F3 holds the
-committed RTL.
+committed RTL. F4 to S5 hold the frozen RTL of commit ``e158450`` and are
+recorded in ``runs/routed_closure.rst``; their flow figures after routing
+scale OpenRCX's extraction by 1.11 (slow) and 0.89 (fast). S4's hold miss
+is in the scan shift mode, and its functional hold passed.

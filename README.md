@@ -9,64 +9,69 @@ from east to west through exactly two register stages. The block is one flat
 hard macro, `witham_bts`, in IHP SG13G2, for 117.5 MHz (8.51 ns) at the slow
 corner.
 
-![Placed design](runs/layout_small.png)
+![Routed design](runs/layout_routed.png)
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit `c86cbaa` unless the row
-says otherwise. Run names refer to `runs/runs.rst`.
+The RTL is frozen at commit `e158450` (doc/specification.rst, RTL freeze).
+The routed figures come from run S5: a clean clone of this repository that
+ran the flow through routing at commit `c86a7e6`, was updated to commit
+`9d085fa` (which changed only the routed repair stage and the checks), and ran
+`make signoff` from the repair stage on. Run names refer to `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, placed | within 5% of 8.51 ns (-0.43 ns) | +0.009 ns | P3 |
-| Setup at the slow corner, after the clock tree | 0 ns | +0.002 ns | P3 |
-| Hold at slow and fast, after the clock tree | 0 ns | +0.055 / +0.049 ns | P3 |
-| Slack of `out_ready` paths, placed | reported | +1.195 ns | P3 |
-| Slack of SRAM read paths, placed | reported | +1.006 ns | P3 |
-| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all | P3 |
-| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.2% | P3 |
-| Channel density after repair | at most 60% | 46.0% (A), 46.4% (B) | P3 |
-| Global-route overflow, placed | none | 0 | P3 |
-| j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload`, commit `ec33ee3` |
-| Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload`, commit `ec33ee3` |
-| Random `out_ready` over 20,000 cycles | same output as ready high | same | bench `test=stalls`, commit `ec33ee3` |
-| Return bus delay | exactly two cycles | two cycles | bench `test=rbus`, commit `ec33ee3` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | CI selection, bench of this commit |
-| Routed timing, sign-off | setup and hold met at every corner | setup -0.987 ns (`out_ready` to `u_mem_pos_z` enable), hold -0.019 ns at fast | S3 |
-| Static IR drop | 3% per rail | 0.06% on VDD, 0.05% on VSS | S3 |
-| Sign-off | SIGNOFF PASS | not signed off | S3 |
+| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | -0.016 ns, 1 of 13,054 endpoints | S5 |
+| Hold at every corner and mode, sign-off | 0 ns | met | S5 |
+| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S5 |
+| Port skew and clock slew | sign-off's clocks check | met | S4 |
+| `out_ready` to the macro enables, slow | 0 ns | +0.564 ns | S5, `runs/routed_measurements.txt` |
+| `out_ready` to the clock-gate enables, slow | 0 ns | +0.166 ns | S5, `runs/routed_measurements.txt` |
+| Return bus register stages | exactly two | 2 on all 193 bits | S5, `runs/routed_measurements.txt` |
+| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | S5 |
+| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.15% | S5, `runs/routed_floorplan_check.txt` |
+| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S5 |
+| Channel density after repair, placed | at most 60% | 46.0% (A), 46.4% (B) | P3 |
+| Hold cells | reported | 1,109 cells, 18,099 um2 | S5 |
+| j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload` |
+| Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | CI selection, commit `4b03c2e` |
+| Line and branch coverage | sign-off's bars | 98.9% and 97.2% | CI, commit `25973db` |
+| Static IR drop | 3% per rail | passes | S4 |
+| Sign-off | SIGNOFF PASS | not signed off (one setup endpoint, see below) | S5 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the full RTL with
-`LANES` = 3, chosen from measured cell counts (`runs/lanes_decision.rst`); the
-reference model and bench, with its throughput figures at their goals; the
-flow library through GDS; the trial placement on the planned floorplan within
-5% of the period (`runs/placement.rst`); the floorplan, four-state and
-collision checks with their negative tests.
+Closed: the specification, interface and review documents; the RTL, frozen
+at `e158450`; the reference model and bench, with coverage now in CI; the flow
+from synthesis to GDS with a routed repair stage; the scan-shift simulation of
+the eight chains, the floorplan check and the four-state check, run in CI on
+the placed design and by `make signoff` on the routed one; the routed
+measurements in `runs/routed_measurements.txt`. In the sign-off run S5 every
+check that had finished when these figures were taken passed except slack.
 
-Open. The sign-off misses are listed with their figures in
-`runs/first_pass.rst`; `tb/pending` is empty and there is no `signoff/pending` yet,
-because CI runs only the function checks, which pass.
+Open:
 
-- Coverage met its bars in the sign-off run S3 but is not yet part of CI.
-- Five mutants of the CI selection survive. One changes a low bit of a
-  lane's partial product that reaches a result only through a rounding carry,
-  and needs a directed arithmetic run. Two hold a coefficient memory's read
-  enable high, which rereads the held address during a stall. One drops the
-  decoder's wait for a pending old-tail write, which the kit's behavioural
-  model does not punish; the collision assertion catches it in the bench, but
-  mutants are judged without assertions. One inverts the CLEAR term of the
-  input hold, which no run yet distinguishes. Two earlier survivors on level
-  8 are caught since the lists run walks every level on its own.
-- Routed timing: the committed RTL's route (F3) misses setup by 0.99 ns at
-  sign-off on the stall tree to the farthest macro enable, and fast hold by
-  0.02 ns; there is no ECO stage yet. Electrical limits (slew, capacitance,
-  one clock buffer with 16 sinks) also fail.
-- Port skew failed on the earlier trial (S1) and passes on F3 (S3).
-- Scan-shift simulation through the eight chains, the routed measurement
-  script, the ECO stage, RTL freeze and the hand-off views (LEF, Liberty
-  timing models).
+- Setup misses by 16 ps at one endpoint at the slow corner (S5,
+  `u_packet_decoder/block_time[1]` to lane z's `dt_capture[15]`), listed in
+  `signoff/pending`. The routed repair sizes for 0.1 ns of margin, but the
+  detailed reroute after it takes most of that back on this path. A second
+  repair round on the rerouted wires has not been run.
+- The DRC result of S5 is given in `runs/routed_closure.rst` only if the run
+  had finished before this commit; the record says which.
+- Four control mutants of the CI selection survive, and one of them is
+  equivalent. The lane's `s1_low_2a[2]` stuck at 1 can never change a result,
+  because no other addend of `s2_sum` has a bit below bit 8, so forcing bit 2
+  sets only bit 2 of the sum, which is below the 15 bits that are dropped.
+  The coefficient read enables held high and the decoder's wait for a pending
+  old-tail write are visible only at the memory pins. A bench monitor on the
+  macros caught all three, but the sign-off command's design check rejects a
+  bench that reaches inside the design, so it was taken out.
+- Runs repeat closely but not exactly at 8 threads: a clean clone matched
+  this checkout's synthesis and floorplan byte for byte, and its placement
+  mirrored one cell more (14,770 against 14,769), which changed the routed
+  slack by a few picoseconds.
+- Hand-off views (LEF, a Liberty timing model per corner) are not written.
 
 The design is not signed off.
 
@@ -81,13 +86,17 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run signoff/witham_bts.toml --only lock,design,bench,mutants`,
-the flow through placement with its checks (`make place`), `signoff run --early`
-on the placed database, and the project's own checks (`check-floorplan`,
-`check-four-state`, `check-four-state-rtl`, `check-selftest`).
+It runs `signoff run signoff/witham_bts.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement with its
+checks (`make place`), `signoff run --early` on the placed database, and the
+project's own checks (`check-floorplan`, `check-four-state`,
+`check-four-state-rtl`, `check-selftest`, and the scan-shift simulation on the
+placed netlist with its negative tests). A clean clone with an empty HOME ran
+it in 27 min 38 s on a loaded machine (commit `9d085fa`).
 
-Other targets: `make final` (the flow to GDS), `make signoff` (the flow and the
-full sign-off run), `make bench` (the bench alone), `make bench-lanes2` (the
+Other targets: `make final` (the flow to GDS), `make signoff` (the flow, the
+own checks on the routed design, which write `runs/routed_*.txt`, and the
+whole sign-off run, recorded in `runs/signoff.csv`), `make bench` (the bench alone), `make bench-lanes2` (the
 bench on a copy of the RTL with two lanes), `make check-collision-selftest`
 (the collision assertion seen to fail). Make `build/` a link to a scratch
 folder; every stage is redone when the content of its inputs changes.
