@@ -119,10 +119,20 @@ the whole sign-off command with ``--record``.
 
 Both shift-mode hold misses of S4 are gone, and functional hold passes at
 every corner. The one setup miss is listed in ``signoff/pending``. Its path
-runs from the decoder's block time to lane z's dt capture register. The repair
-stage had sized it to the 0.1 ns margin before the detailed reroute, and the
-reroute took most of that back, so a second repair round on the rerouted
-wires is the next step. The clone's run compares no lock, because the locked
+runs from the decoder's block time through the walker to lane z's dt capture
+register, and two cells on it cost most of the time:
+
+.. code-block:: text
+
+   0.7249    3.3234 v hold18074/X (sg13g2_dlygate4sd3_1)
+   0.9412    7.5751 ^ u_list_walker/_399_/Y (sg13g2_xnor2_1)   81 fF, 1.063 ns slew
+
+The hold delay cell sits at the start register's output, so it delays every
+load of ``block_time[1]``, not only the hold endpoint that it was added for.
+The walker's ``xnor2_1`` drives a long wire towards lane z, which the detailed
+reroute made longer than the repair stage had seen. A second repair round on
+the rerouted wires (sizing that gate up, and moving the delay to the hold
+endpoint's own branch) is the next step and has not been run. The clone's run compares no lock, because the locked
 limits lie outside the clone. S4, run in this checkout, compared them and
 passed.
 

@@ -54,9 +54,10 @@ Open:
 
 - Setup misses by 16 ps at one endpoint at the slow corner (S5,
   `u_packet_decoder/block_time[1]` to lane z's `dt_capture[15]`), listed in
-  `signoff/pending`. The routed repair sizes for 0.1 ns of margin, but the
-  detailed reroute after it takes most of that back on this path. A second
-  repair round on the rerouted wires has not been run.
+  `signoff/pending`. A 0.72 ns hold delay cell sits at the start register's
+  output, and after the detailed reroute a walker `xnor2_1` drives 81 fF at
+  1.06 ns slew on the path. A second repair round on the rerouted wires has
+  not been run (`runs/routed_closure.rst`).
 - The DRC result of S5 is given in `runs/routed_closure.rst` only if the run
   had finished before this commit; the record says which.
 - Four control mutants of the CI selection survive, and one of them is
