@@ -40,6 +40,27 @@ ran the flow through routing at commit `c86a7e6`, was updated to commit
 | Static IR drop | 3% per rail | passes | S4 |
 | Sign-off | SIGNOFF PASS | not signed off (one setup endpoint, see below) | S5 |
 
+## RTL freeze
+
+The RTL is frozen at commit `e158450`, the last commit that changed `rtl/`.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message. The outline follows from it:
+
+| Quantity | Value |
+|---|---|
+| Synthesized cells and standard-cell area | 34,832 cells, 530,999 um2 |
+| Cell area at the floorplan (ABC buffers removed, one tie cell a load) | 558,884 um2 |
+| Macro area (six 784.48 x 191.34 um, one 685.49 x 219.77 um) | 1,051,265 um2 |
+| Core target, (558,884 + 1,051,265) / 0.53 | 3,038,017 um2 |
+| 2:1 core from the target | 2,465.0 x 1,232.5 um |
+| Core on the grid (324 rows of 3.78 um, 0.48 um sites) | 2,473.44 x 1,224.72 um |
+| Die (core plus 10.56 um east and west, 11.34 um north and south) | 2,494.80 x 1,247.40 um |
+| Starting utilization, 1,610,149 / 3,029,271 um2 | 53.15% |
+
+The floorplan step computes these from the synthesized netlist
+(`flow/floorplan.tcl`), and the specification's RTL freeze section gives the
+derivation.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the RTL, frozen
