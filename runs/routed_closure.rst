@@ -149,6 +149,12 @@ clone's GDS.
 Not checked
 -----------
 
+Neither S4 nor S5 had finished when this record was written. DRC was still
+running in both: two parts of the kit's deck (the well rules and the
+latch-up rules) had run for 110 minutes in S4 and 55 minutes in S5, while its
+other parts took 20 to 40 minutes. The runs therefore have no verdict, the
+DRC of this layout is unknown, and ``runs/signoff.csv`` has not been written.
+
 The placed utilization in the routed floorplan table (96.61%) counts the
 filler cells, and is recorded only. No hand-off views (LEF abstract, Liberty
 timing model per corner) were written. The flow's own timing reads only the

@@ -24,7 +24,7 @@ ran the flow through routing at commit `c86a7e6`, was updated to commit
 | Setup at the slow corner, sign-off | 0 ns at 8.51 ns | -0.016 ns, 1 of 13,054 endpoints | S5 |
 | Hold at every corner and mode, sign-off | 0 ns | met | S5 |
 | Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S5 |
-| Port skew and clock slew | sign-off's clocks check | met | S4 |
+| Port skew and clock slew | sign-off's clocks check | met | S5 |
 | `out_ready` to the macro enables, slow | 0 ns | +0.564 ns | S5, `runs/routed_measurements.txt` |
 | `out_ready` to the clock-gate enables, slow | 0 ns | +0.166 ns | S5, `runs/routed_measurements.txt` |
 | Return bus register stages | exactly two | 2 on all 193 bits | S5, `runs/routed_measurements.txt` |
@@ -37,7 +37,7 @@ ran the flow through routing at commit `c86a7e6`, was updated to commit
 | Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | CI selection, commit `4b03c2e` |
 | Line and branch coverage | sign-off's bars | 98.9% and 97.2% | CI, commit `25973db` |
-| Static IR drop | 3% per rail | passes | S4 |
+| Static IR drop | 3% per rail | passes | S5 |
 | Sign-off | SIGNOFF PASS | not signed off (one setup endpoint, see below) | S5 |
 
 ## RTL freeze
@@ -69,7 +69,8 @@ from synthesis to GDS with a routed repair stage; the scan-shift simulation of
 the eight chains, the floorplan check and the four-state check, run in CI on
 the placed design and by `make signoff` on the routed one; the routed
 measurements in `runs/routed_measurements.txt`. In the sign-off run S5 every
-check that had finished when these figures were taken passed except slack.
+check that had finished when these figures were taken passed except slack,
+and DRC had not finished.
 
 Open:
 
@@ -79,8 +80,12 @@ Open:
   output, and after the detailed reroute a walker `xnor2_1` drives 81 fF at
   1.06 ns slew on the path. A second repair round on the rerouted wires has
   not been run (`runs/routed_closure.rst`).
-- The DRC result of S5 is given in `runs/routed_closure.rst` only if the run
-  had finished before this commit; the record says which.
+- Neither whole sign-off run has a verdict yet. Every other check had a
+  result, but DRC was still running when this commit was made: two parts of
+  the kit's deck (the well rules and the latch-up rules) had run for 110
+  minutes in S4 and 55 minutes in S5, while the others took 20 to 40. So
+  `runs/signoff.csv`, which `--record` writes at the end of a run, does not
+  exist yet, and the DRC of this layout is unknown.
 - Four control mutants of the CI selection survive, and one of them is
   equivalent. The lane's `s1_low_2a[2]` stuck at 1 can never change a result,
   because no other addend of `s2_sum` has a bit below bit 8, so forcing bit 2
