@@ -141,6 +141,16 @@ byte for byte. Its placement mirrored one cell more (14,770 against 14,769),
 so its later stages differ slightly: routed slack +0.018 ns against +0.015 ns
 by the flow's own extraction.
 
+A second repair round was tried once on E5's database, outside the committed
+flow: ``flow/eco.tcl`` without the delay-cell step, run again on the rerouted
+wires. It resized 4 cells, reached +0.112 ns before its reroute and +0.030 ns
+after it by the flow's extraction, and the sign-off command's slack check
+alone (``--only slack``) then read -0.003 ns on the same decoder-to-lane
+endpoint, with hold at +0.018 ns. One more round moves the miss from 16 ps to
+3 ps but does not close it, so the fix belongs on the path itself: the hold
+delay cell moved off the start register's output onto the hold endpoint's own
+branch, and the walker's ``xnor2_1`` sized up before routing.
+
 The routed checks' tables are ``runs/routed_measurements.txt`` and
 ``runs/routed_floorplan_check.txt``, copied from the clone, and the layout
 picture is ``runs/layout_routed.png``, drawn by ``flow/picture.py`` from the
