@@ -78,8 +78,9 @@ Open:
   `u_packet_decoder/block_time[1]` to lane z's `dt_capture[15]`), listed in
   `signoff/pending`. A 0.72 ns hold delay cell sits at the start register's
   output, and after the detailed reroute a walker `xnor2_1` drives 81 fF at
-  1.06 ns slew on the path. A second repair round on the rerouted wires has
-  not been run (`runs/routed_closure.rst`).
+  1.06 ns slew on the path. A second repair round, tried once outside the
+  committed flow, left -3 ps on the same endpoint, so the fix belongs on
+  those two cells (`runs/routed_closure.rst`).
 - Neither whole sign-off run has a verdict yet. Every other check had a
   result, but DRC was still running when this commit was made: two parts of
   the kit's deck (the well rules and the latch-up rules) had run for 110
