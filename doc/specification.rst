@@ -396,9 +396,9 @@ The write side is separate from the read side and never overlaps it:
 Floorplan and clocking
 ----------------------
 
-The floorplan follows the data flow. Each axis has one macro row, 1,568.96 um
-long (two single-port macros of 784.48 by 191.34 um), with its coefficient
-memory on the west and its position memory on the east, so a lane's stages
+The floorplan follows the data flow. Each axis has one macro row, 1,573.76 um
+long (two single-port macros of 784.48 by 191.34 um, 4.80 um apart), with its
+coefficient memory on the west and its position memory on the east, so a lane's stages
 run west to east along the pin edge and end at the position add. Row x lies
 along the north edge (R0, pins facing south), row z along the south edge (MX,
 pins facing north), and row y between them (MX, pins facing north). Channel A,
@@ -416,8 +416,8 @@ For run P3 this gives 558,884 um2 of cells, a core of 2,473.44 by 1,224.72 um
 and a die of 2,494.80 by 1,247.40 um. Row y's bottom edge is placed so that
 both channels reach the same density once each lane has grown by its scan
 flops and by 20% for repair. With a mean lane of 105,866 um2 that is 427.14 um
-above the core's south edge, for an estimated 42.6% in channel A and 42.3% in
-channel B, below the 60% bar.
+above the core's south edge, for an estimated 42.5% in channel A and 42.2% in
+channel B (run F6, with the rows 4.80 um longer), below the 60% bar.
 
 RTL freeze
 ~~~~~~~~~~

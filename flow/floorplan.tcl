@@ -14,7 +14,7 @@ foreach lef $macro_lefs {
 read_corners slow
 read_verilog $build_dir/synth/$design.v
 link_design $design
-read_sdc $func_sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 
 # Remove the buffers that ABC left and give every tie load its own tie cell
@@ -117,7 +117,12 @@ if {$lane_count != 3} {
 # both the same density, and each must stay under 60%.
 set halo 10.0
 set column 100.0
-set row_length [expr {2 * $memory_width}]
+# The two macros of a row stand ten sites (4.80 um) apart. Abutted, their
+# edge n-wells are 1.56 um apart and their Metal1 0.12 um, which breaks the
+# kit's rules NW.b1 (1.80 um) and M1.b (0.18 um); sign-off's DRC of run S5
+# found 6 and 605 markers along the three shared edges.
+set macro_gap [expr {10 * $site_width}]
+set row_length [expr {2 * $memory_width + $macro_gap}]
 set grown_lane [expr {($lane_area + $lane_flops * 14.5) / $lane_count * 1.20}]
 set free_height [expr {$core_height - 3 * $memory_height - 4 * $halo}]
 set channel_a [expr {$free_height * 2 / 3}]
@@ -139,7 +144,7 @@ dict for {axis bottom} $row_bottoms {
   place_macro -macro_name [[dict get $rows $axis coef] getName] \
     -location [list $row_x0 $bottom] -orientation $orientation -exact
   place_macro -macro_name [[dict get $rows $axis position] getName] \
-    -location [list [expr {$row_x0 + $memory_width}] $bottom] -orientation $orientation -exact
+    -location [list [expr {$row_x0 + $memory_width + $macro_gap}] $bottom] -orientation $orientation -exact
 }
 
 # Place the link memory in the east region, in line with row x and clear of the east edge
