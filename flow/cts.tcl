@@ -20,7 +20,7 @@ detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_constraints
 estimate_parasitics -placement
 
 # Repair setup, then hold with both corners loaded

@@ -5,7 +5,7 @@ source flow/session.tcl
 set_thread_count $thread_count
 load_stage $build_dir/5_route.odb {slow fast}
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

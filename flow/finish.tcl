@@ -3,9 +3,9 @@
 source flow/config.tcl
 source flow/session.tcl
 set_thread_count $thread_count
-load_stage $build_dir/5_eco.odb {slow fast}
+load_stage $build_dir/5_touch.odb {slow fast}
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_constraints
 file mkdir $build_dir/final
 
 # Write the database, its DEF for the stream and the netlist

@@ -5,7 +5,7 @@ source flow/session.tcl
 set_thread_count $thread_count
 load_stage $build_dir/4_cts.odb {slow fast}
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_constraints
 
 # Route globally on Metal2 to Metal5, sparing the lower layers' tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers

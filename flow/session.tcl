@@ -10,12 +10,24 @@ proc read_corners {corners} {
   }
 }
 
+# The flow's own slew limit, below the kit's 2.5 ns. In run S5 an
+# sg13g2_xnor2_1, the only size there is, drove a 400 um wire at 1.06 ns slew
+# and took 0.94 ns of the one path that missed setup. Repair with a 20% margin
+# then buffers such nets at 0.8 ns. Sign-off keeps the kit's limit.
+set flow_max_transition 1.0
+
+# Read the functional constraints with the flow's slew limit
+proc read_flow_constraints {} {
+  read_sdc $::func_sdc
+  set_max_transition $::flow_max_transition [current_design]
+}
+
 # Open a saved stage with its timing views and constraints
 proc load_stage {odb corners} {
   puts "load: $odb at [join $corners {, }]"
   read_db $odb
   read_corners $corners
-  read_sdc $::func_sdc
+  read_flow_constraints
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
@@ -89,7 +101,7 @@ proc report_stage {name} {
     puts $summary "$corner total negative slack [format %.3f [total_negative_slack -max -corner $corner]] ns"
     puts $summary "$corner worst hold slack  [format %.3f [worst_slack -min -corner $corner]] ns"
   }
-  puts $summary "slew violations          [sta::max_slew_violation_count]"
+  puts $summary "slew violations ($::flow_max_transition ns) [sta::max_slew_violation_count]"
   puts $summary "capacitance violations   [sta::max_capacitance_violation_count]"
   close $summary
   puts [exec cat $::report_dir/${name}_summary.txt]
