@@ -40,3 +40,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode rst_n bypasses the synchronizer, so that the tester controls reset directly"
+
+# The kit's extra rule set is left out, as a release run leaves it out over
+# 10,000 cells. On this die its well and latch-up parts run on one core each
+# and had not ended after 110 minutes, against 20 to 40 for the main rules.
+[decks]
+extra_rules = false
