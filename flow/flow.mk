@@ -36,7 +36,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco final flow-clean
+.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco touch final views flow-clean
 .PHONY: flow-force
 
 synth: $(FLOW_BUILD)/synth/witham_bts.v
@@ -46,6 +46,7 @@ place: place-check
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+touch: $(FLOW_BUILD)/5_touch.odb
 final: $(FLOW_BUILD)/final/witham_bts.gds
 
 # Synthesis, with three lanes for the layout and two for counting
@@ -123,17 +124,36 @@ $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum flow-force
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_route.odb
 	$(call flow_run,5_eco,$(OPENROAD_RUN) flow/eco.tcl)
 
-# Final database and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/eco.sum)
+# Second routed repair round, with more setup margin
+$(FLOW_STAMPS)/touch.sum: $(FLOW_STAMPS)/eco.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/touch.tcl $(FLOW_STAMPS)/eco.sum)
 
-$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_eco.odb
+$(FLOW_BUILD)/5_touch.odb: $(FLOW_STAMPS)/touch.sum | $(FLOW_BUILD)/5_eco.odb
+	$(call flow_run,5_touch,$(OPENROAD_RUN) flow/touch.tcl)
+
+# Final database and GDS
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/touch.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/touch.sum)
+
+$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_touch.odb
 	$(call flow_run,6_finish,$(OPENROAD_RUN) flow/finish.tcl)
 	$(call flow_run,6_gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final/witham_bts.def \
 	  -rd gds=$@ -rd platform=$(FLOW_PLATFORM) -rd lefs="$(FLOW_LEFS)" \
 	  -rd cells="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(FLOW_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds")
 	$(call flow_run,6_picture,klayout -zz -r flow/picture.py -rd layout=$@ \
 	  -rd picture=$(FLOW_BUILD)/reports/final.png -rd platform=$(FLOW_PLATFORM))
+
+# Hand-off views, one corner a session, since with several loaded the fast
+# model takes the slow corner's clock-to-output
+$(FLOW_STAMPS)/views.sum: $(FLOW_STAMPS)/final.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/views.tcl $(FLOW_STAMPS)/final.sum)
+
+$(FLOW_BUILD)/views/witham_bts.lef: $(FLOW_STAMPS)/views.sum | $(FLOW_BUILD)/final/witham_bts.gds
+	$(call flow_run,7_views_slow,env VIEW_CORNER=slow VIEW_LEF=1 $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_typical,env VIEW_CORNER=typical $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_fast,env VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
+
+views: $(FLOW_BUILD)/views/witham_bts.lef
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
