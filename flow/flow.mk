@@ -143,8 +143,9 @@ $(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_t
 	$(call flow_run,6_picture,klayout -zz -r flow/picture.py -rd layout=$@ \
 	  -rd picture=$(FLOW_BUILD)/reports/final.png -rd platform=$(FLOW_PLATFORM))
 
-# Hand-off views, one corner a session, since with several loaded the fast
-# model takes the slow corner's clock-to-output
+# Hand-off views: the LEF and one Liberty model a corner, each corner in a
+# session of its own, since with several loaded the fast model takes the slow
+# corner's clock-to-output; then the GDS, netlist, SPEF and SDC beside them
 $(FLOW_STAMPS)/views.sum: $(FLOW_STAMPS)/final.sum flow-force
 	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/views.tcl $(FLOW_STAMPS)/final.sum)
 
@@ -152,6 +153,11 @@ $(FLOW_BUILD)/views/witham_bts.lef: $(FLOW_STAMPS)/views.sum | $(FLOW_BUILD)/fin
 	$(call flow_run,7_views_slow,env VIEW_CORNER=slow VIEW_LEF=1 $(OPENROAD_RUN) flow/views.tcl)
 	$(call flow_run,7_views_typical,env VIEW_CORNER=typical $(OPENROAD_RUN) flow/views.tcl)
 	$(call flow_run,7_views_fast,env VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
+	cp $(FLOW_BUILD)/final/witham_bts.gds $(FLOW_BUILD)/final/witham_bts.v $(FLOW_BUILD)/views/
+	cp $(FLOW_BUILD)/final/parasitics/slow.spef $(FLOW_BUILD)/views/witham_bts_slow.spef
+	cp $(FLOW_BUILD)/final/parasitics/fast.spef $(FLOW_BUILD)/views/witham_bts_fast.spef
+	cp $(FLOW_BUILD)/final/parasitics/nominal.spef $(FLOW_BUILD)/views/witham_bts_typical.spef
+	cp $(FLOW_SDC) $(FLOW_BUILD)/views/
 
 views: $(FLOW_BUILD)/views/witham_bts.lef
 
