@@ -11,11 +11,11 @@ cycle by cycle, is given in the Witham-BTS interface.
 Outline and pins
 ----------------
 
-The outline is fixed at RTL freeze from the trial netlist's area, at 53%
-starting utilization. The first-cut core is about 2,460 um by 1,230 um, which
-is an estimate until the outline is fixed. Pins are placed by interface on the
-edge that the table gives, on Metal3 and Metal5. Their exact positions are in
-the LEF abstract.
+The outline was fixed at RTL freeze from the synthesized netlist's area, at
+53% starting utilization: the die is 2,494.80 um by 1,247.40 um. Pins are
+placed by interface on the edge that the table gives, on Metal3 and Metal5
+(the routed block has all of them on Metal3). Their exact positions are in the
+LEF abstract.
 
 ===================  ===================================================  ======
 Interface            Ports                                                Edge
@@ -149,31 +149,57 @@ functional traffic.
 Hand-off views
 --------------
 
-================  ==============================================================
-View              Content
-================  ==============================================================
-GDS               the full layout of ``witham_bts``, Metal1 to TopMetal1
-LEF abstract      outline, signal pins, TopMetal1 supply pins and obstructions
-Netlist           the signed-off gate-level netlist, scan chains included
-SDC               the block's constraints for each mode, func and shift
-Liberty           timing models of the ports for the slow and fast corners
-SPEF              parasitics of the routed block for the maximum and minimum RC
-================  ==============================================================
+``make views`` writes the views into ``build/witham_bts/views`` from the
+final database. Each Liberty model is written in an OpenROAD session of its
+own with only its corner loaded, since with several corners loaded the fast
+model takes the slow corner's clock-to-output and hides hold misses at the
+chip.
+
+=================================  ==============================================================
+View                               Content
+=================================  ==============================================================
+``witham_bts.gds``                 the full layout, Metal1 to TopMetal1
+``witham_bts.lef``                 outline, 813 signal pins, ``VDD`` and ``VSS`` on TopMetal1,
+                                   and obstructions on Metal1 to TopMetal1 over the outline
+                                   but for 10.7 um strips along the north and south edges
+``witham_bts.v``                   the signed-off gate-level netlist, scan chains included
+``witham_bts_func.sdc``,           the block's constraints for the modes func and shift
+``witham_bts_shift.sdc``
+``witham_bts_slow.lib``,           timing models of the ports at the slow, typical and fast
+``witham_bts_typical.lib``,        corners
+``witham_bts_fast.lib``
+``witham_bts_slow.spef``,          parasitics of the routed block at maximum, nominal and
+``witham_bts_typical.spef``,       minimum RC
+``witham_bts_fast.spef``
+=================================  ==============================================================
+
+The models are written from the functional constraints without a driving
+cell on ``clk``, because your clock tree drives that pin. The files
+``witham_bts_CORNER.sdc`` beside them are those generated constraints. The
+models carry neither the block's 5% derates nor its port budgets, so apply
+your own. No sign-off covers the typical corner, so its model is an
+estimate. The views of run T7 were read back by OpenROAD (the LEF with 815 pins,
+and the three models) and by Yosys without a message, but no chip-level
+timing has been run with them.
 
 The block is signed off as one flat level, so there is no inner hierarchy to
 time flat. You can time the block in the chip from its Liberty models, or flat
 from its netlist and SPEF.
 
-=============================================  ==================
+The figures below come from sign-off run S8 and the routed measurements of
+run S7, both on the routed database of run T7 (``runs/runs.rst``).
+
+=============================================  ==========================================
 Figure                                         Value
-=============================================  ==================
-outline, width by height                       not yet measured
-standard cells                                 not yet measured
-clock insertion delay, ``clk`` pin to the      not yet measured
-registers (mean), slow and fast
-worst setup slack, slow                        not yet measured
-worst hold slack, slow and fast                not yet measured
-power in the sustained workload                not yet measured
-static IR drop, ``VDD`` and ``VSS``            not yet measured
-scan chain length                              not yet measured
-=============================================  ==================
+=============================================  ==========================================
+outline, width by height                       2,494.80 by 1,247.40 um
+standard cells                                 34,832 synthesized, 33,290 of them logic
+clock insertion delay, ``clk`` pin to the      2.118 ns (slow), 0.890 ns (fast)
+port registers (mean)
+worst setup slack, slow                        +0.017 ns
+worst hold slack, every mode and corner        +0.016 ns
+power in the sustained workload                85.19 mW at the typical corner
+static IR drop, ``VDD`` and ``VSS``            0.063% and 0.055%, ideal supplies at the
+                                               TopMetal1 pins
+scan chain length                              6 chains of 521 flops and 2 of 520
+=============================================  ==========================================

@@ -156,16 +156,140 @@ The routed checks' tables are ``runs/routed_measurements.txt`` and
 picture is ``runs/layout_routed.png``, drawn by ``flow/picture.py`` from the
 clone's GDS.
 
+DRC of S5, read after the run
+-----------------------------
+
+The session that started S5 ended before its DRC did, but the kit's deck
+parts that had finished left their marker files. The main rules found 611
+markers, all along the three edges where a row's coefficient and position
+macros abutted (x = 892.9 to 897.8 um, in rows x, y and z):
+
+.. code-block:: text
+
+   back.lyrdb    M1.b    605   Metal1 space 0.12 um, rule 0.18 um
+   wells.lyrdb   NW.b1   6     n-well space 1.56 um, rule 1.80 um (different nets)
+   front.lyrdb           0
+   extra1, 2, 3, 5       0
+
+Each macro draws Metal1 and an n-well close to its own edge, so two abutted
+macros break both rules. The floorplan now leaves ten sites (4.80 um) between
+the two macros of each row. The extra rule set was run again on S5's layout
+alone, with ``--only drc`` in a folder of its own (see Not checked below).
+
+Runs F6 to S7: macro spacing, a flow slew limit and a second repair round
+-------------------------------------------------------------------------
+
+F6 is the flow from synthesis on with three changes: the macro spacing above,
+a flow-only slew limit of 1.0 ns (the kit's is 2.5 ns), against which the
+stages repair at a 15 to 20% margin, and sign-off without the kit's extra DRC
+rules, as a release run over 10,000 cells has it. The slew limit answers S5's
+path, where an ``sg13g2_xnor2_1``, the only size the kit has, drove 81 fF at
+1.06 ns. Synthesis matched S5's byte for byte (558,884 um2 at the floorplan).
+
+S6 is ``make signoff`` on F6's repaired database (E6), run in this checkout,
+so it compared the lock. It is the first whole run with a verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1577 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   OPEN  slack        41 of 42 items passed, 231 s
+           fail setup/func/slow_1p08V_125C: -0.10372 ns (at least 0), g_capture[1].u_capture_position/captured[1]$_DFF_P_/Q
+           to u_output_register/out_data[127]$_SDFF_PP0_/D; 1 of 13054 endpoints miss
+   SIGNOFF OPEN witham_bts (not signed off): 28 passed; open: slack
+
+Every other group passed, LVS, antenna, routing, IR drop, power, gate-level
+simulation, coverage and mutants included. The new miss runs from lane y's
+position capture through its 128-bit final add to the output register. Two
+things cost it the time. The output register sits behind its clock gate, and
+its clock arrives 0.48 ns before the launch register's (2.00 against
+2.49 ns), because the tree builder balances gated branches only coarsely. And
+the add's last ``sg13g2_xnor2_1`` drives 40 fF towards the east region at
+0.54 ns slew. The repair stage had sized the path to +0.108 ns before its
+reroute, and the full detailed reroute took 0.20 ns from it.
+
+A second repair round (stage ``5_touch``, T7) now runs on the repair stage's
+extracted wires: sizing only, for 0.25 ns of setup margin, and hold. An
+attempt to route again only the nets that it changed failed twice. With only
+those nets' wires dropped, the router stopped on wires that end on macro pins
+and ports off the track grid (DRT-1010, 60 nets). With those nets dropped
+too, it routed every net again over the kept wires and reached 321,466
+markers in its first pass, so it was stopped. The stage therefore drops
+every signal wire and routes again, as the repair stage does.
+
+==========  ===========================  ===========  ===========  ===========  ===========
+Run         Database                     Setup slow   Hold fast    Slew, cap    Source
+==========  ===========================  ===========  ===========  ===========  ===========
+F6          routed, before repair        -0.527 ns    -0.061 ns    11, 0 (1)    flow, +/-11% RC
+E6          after ``5_eco``              -0.089 ns    +0.041 ns    8, 0 (1)     flow, +/-11% RC
+S6          E6                           -0.104 ns    +0.023 ns    pass         sign-off
+T7          E6 after ``5_touch``         +0.031 ns    +0.038 ns    8, 0 (1)     flow, +/-11% RC
+==========  ===========================  ===========  ===========  ===========  ===========
+
+(1) Pins over the flow's own 1.0 ns limit. The kit's limit is met.
+
+In T7 the sizing reached +0.197 ns before the reroute, and the reroute left
++0.031 ns on the same output-register endpoint. Every other endpoint has at
+least 0.227 ns by the flow's extraction.
+
+Sign-off runs S7 and S8
+-----------------------
+
+S7 is ``make signoff`` on T7: the routed checks (floorplan and scan trace,
+four-state simulation of the final netlist, scan shift through the eight
+chains at 6 x 521 and 2 x 520 flops, the routed measurements and their
+negative tests, all passing) and the whole sign-off run with ``--record``.
+Every group passed, but slack failed on its open-item row, which nothing
+failed under any more:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 188 s
+     fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+       witham_bts:slack:setup/func/slow_1p08V_125C: remove the row
+
+The row was removed, and S8 ran the whole command again with ``--record`` on
+the same database. Its figures are in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 213 s
+   PASS  clocks       10 of 10 items passed, 1018 s
+   PASS  lvs          11 of 11 items passed, 1563 s
+   PASS  drc          3 of 3 items passed, 1589 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   figures: ... power_mw=85.192 period_ns=8.51 setup_slack_ns=0.017296 hold_slack_ns=0.015754 ...
+   SIGNOFF PASS witham_bts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's slow-corner setup slack is +0.017 ns on the same output-register
+endpoint, and the next endpoint has +0.213 ns. Sign-off read 14 ps less than
+the flow here and 15 ps less in S6.
+
+A third repair step was written and started once, outside the committed
+flow: before sizing, it put an ``sg13g2_buf_4`` after each ``xor2_1`` or
+``xnor2_1`` with more than 0.4 ns of slew on a path under 0.25 ns of setup
+(one cell in T7's starting database, the add's last ``xnor2_1``). It was
+stopped in its reroute once S8 had passed, so its effect is not known.
+
 Not checked
 -----------
 
-Neither S4 nor S5 had finished when this record was written. DRC was still
-running in both: two parts of the kit's deck (the well rules and the
-latch-up rules) had run for 110 minutes in S4 and 55 minutes in S5, while its
-other parts took 20 to 40 minutes. The runs therefore have no verdict, the
-DRC of this layout is unknown, and ``runs/signoff.csv`` has not been written.
+The whole runs from S6 on leave out the kit's extra DRC rule set. One run of
+it, with ``--only drc`` on S5's layout (still with abutted macros), found no
+marker in the parts that ended; the largest part (``extra0``, every rule but
+latch-up and metal) took 2 h 10 min, and the latch-up part (``extra4``, LU.c
+and LU.c1) had not ended at the command's limit of 180 minutes:
 
-The placed utilization in the routed floorplan table (96.61%) counts the
-filler cells, and is recorded only. No hand-off views (LEF abstract, Liberty
-timing model per corner) were written. The flow's own timing reads only the
-functional constraints, so shift-mode timing is known only from sign-off.
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11403 s
+     error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The kit's density rules were not run, and the block has no metal fill. S7 and
+S8 ran in this checkout, where every stage was rebuilt from synthesis with
+the committed flow, and not in a clean clone. The placed utilization in the
+routed floorplan table (96.51%) counts the filler cells, and is recorded
+only. The flow's own timing reads only the functional constraints, so
+shift-mode timing is known only from sign-off.

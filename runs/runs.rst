@@ -26,7 +26,13 @@ F4     frozen RTL, R2, new route    route   -0.444      -12.0     +0.005    0   
 E4     F4 after ``5_eco``           eco     +0.015      0.000     +0.041    n/a          0 router  530,999     closure
 S4     E4 under ``signoff``         signoff -0.018      -0.018    -0.037    n/a          see rec.  530,999     closure
 E5     clean clone, margin 0.1 ns   eco     +0.018      0.000     +0.039    n/a          0 router  530,999     closure
-S5     E5 under ``signoff``         signoff -0.016      -0.016    pass      n/a          see rec.  530,999     closure
+S5     E5 under ``signoff``         signoff -0.016      -0.016    pass      n/a          611 main  530,999     closure
+F6     spaced macros, slew 1.0 ns   route   -0.527      -150.6    -0.234    0            0 router  530,999     closure
+E6     F6 after ``5_eco``           eco     -0.089      -0.089    +0.041    n/a          0 router  530,999     closure
+S6     E6 under ``signoff``         signoff -0.104      -0.104    +0.023    n/a          0 main    530,999     closure
+T7     E6 after ``5_touch``         touch   +0.031      0.000     +0.038    n/a          0 router  530,999     closure
+S7     T7 under ``make signoff``    signoff +0.017      0.000     +0.016    n/a          0 main    530,999     closure
+S8     T7 under ``signoff``         signoff +0.017      0.000     +0.016    n/a          0 main    530,999     closure
 =====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -35,4 +41,10 @@ F1 and F2 hold an earlier form of the lane multipliers; F3 holds the
 committed RTL. F4 to S5 hold the frozen RTL of commit ``e158450`` and are
 recorded in ``runs/routed_closure.rst``; their flow figures after routing
 scale OpenRCX's extraction by 1.11 (slow) and 0.89 (fast). S4's hold miss
-is in the scan shift mode, and its functional hold passed.
+is in the scan shift mode, and its functional hold passed. S5's DRC count
+(611, main rules) was read from the deck's marker files after the run; its
+extra rule set did not finish. From S6 on, sign-off runs the kit's main DRC
+rules only, as a release run does above 10,000 cells. F6's hold figure is
+the routed database before repair, at the slow corner. S7 failed only on the
+open-item row for setup, which nothing failed under any more; S8 is the
+whole run again without that row, and gave SIGNOFF PASS.

@@ -42,7 +42,8 @@ modes = ["shift"]
 reason = "in test mode rst_n bypasses the synchronizer, so that the tester controls reset directly"
 
 # The kit's extra rule set is left out, as a release run leaves it out over
-# 10,000 cells. On this die its well and latch-up parts run on one core each
-# and had not ended after 110 minutes, against 20 to 40 for the main rules.
+# 10,000 cells. On this die its parts run on one core each: on run S5's
+# layout the largest took 2 h 10 min and the latch-up part had not ended at
+# the 180-minute limit, against 20 to 40 minutes for the main rules.
 [decks]
 extra_rules = false

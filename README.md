@@ -14,31 +14,35 @@ corner.
 ## Targets and results
 
 The RTL is frozen at commit `e158450` (doc/specification.rst, RTL freeze).
-The routed figures come from run S5: a clean clone of this repository that
-ran the flow through routing at commit `c86a7e6`, was updated to commit
-`9d085fa` (which changed only the routed repair stage and the checks), and ran
-`make signoff` from the repair stage on. Run names refer to `runs/runs.rst`.
+The routed figures come from runs S7 and S8 on the database of run T7, which
+this checkout built from synthesis on with the flow of commit `7048e8c`.
+S7 is `make signoff` (the routed checks and the whole sign-off run) and S8
+the whole sign-off run again, after the open-item row that S7 found empty was
+removed. Run names refer to `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | -0.016 ns, 1 of 13,054 endpoints | S5 |
-| Hold at every corner and mode, sign-off | 0 ns | met | S5 |
-| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S5 |
-| Port skew and clock slew | sign-off's clocks check | met | S5 |
-| `out_ready` to the macro enables, slow | 0 ns | +0.564 ns | S5, `runs/routed_measurements.txt` |
-| `out_ready` to the clock-gate enables, slow | 0 ns | +0.166 ns | S5, `runs/routed_measurements.txt` |
-| Return bus register stages | exactly two | 2 on all 193 bits | S5, `runs/routed_measurements.txt` |
-| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | S5 |
-| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.15% | S5, `runs/routed_floorplan_check.txt` |
-| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S5 |
-| Channel density after repair, placed | at most 60% | 46.0% (A), 46.4% (B) | P3 |
-| Hold cells | reported | 1,109 cells, 18,099 um2 | S5 |
+| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | +0.017 ns | S8 |
+| Hold at every corner and mode, sign-off | 0 ns | +0.016 ns, worst of both modes and three corners | S8 |
+| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S8 |
+| Port skew and clock slew | sign-off's clocks check | port skew 0.305 ns (at most 0.5), clock slew 95 ps (at most 150) | S8 |
+| DRC, the kit's main rules | no marker | 0 markers, 590 rules; extra rules and density not run | S8 |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults | S8 |
+| `out_ready` to the macro enables, slow | 0 ns | +0.692 ns | S7, `runs/routed_measurements.txt` |
+| `out_ready` to the clock-gate enables, slow | 0 ns | +0.503 ns | S7, `runs/routed_measurements.txt` |
+| Return bus register stages | exactly two | 2 on all 193 bits | S7, `runs/routed_measurements.txt` |
+| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | F6 |
+| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.15% | S7, `runs/routed_floorplan_check.txt` |
+| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S7 |
+| Channel density after repair, placed | at most 60% | 46.4% (A), 46.1% (B) | F6 |
+| Hold cells | reported | 1,185 cells, 19,349 um2 | S7 |
 | j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload` |
 | Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | CI selection, commit `4b03c2e` |
 | Line and branch coverage | sign-off's bars | 98.9% and 97.2% | CI, commit `25973db` |
-| Static IR drop | 3% per rail | passes | S5 |
-| Sign-off | SIGNOFF PASS | not signed off (one setup endpoint, see below) | S5 |
+| Power, sustained workload | reported | 85.19 mW at the typical corner, `test=workload` | S8 |
+| Static IR drop | 3% per rail | 0.063% (VDD), 0.055% (VSS), ideal supplies at the TopMetal1 pins | S8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S8 |
 
 ## RTL freeze
 
@@ -63,30 +67,41 @@ derivation.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the RTL, frozen
-at `e158450`; the reference model and bench, with coverage now in CI; the flow
-from synthesis to GDS with a routed repair stage; the scan-shift simulation of
-the eight chains, the floorplan check and the four-state check, run in CI on
-the placed design and by `make signoff` on the routed one; the routed
-measurements in `runs/routed_measurements.txt`. In the sign-off run S5 every
-check that had finished when these figures were taken passed except slack,
-and DRC had not finished.
+Closed: the specification, interface, integration and review documents; the
+RTL, frozen at `e158450`; the reference model and bench, with coverage in CI;
+the flow from synthesis to GDS with two routed repair stages; the hand-off
+views (`make views`); the scan-shift simulation of the eight chains, the
+floorplan check and the four-state check, run in CI on the placed design and
+by `make signoff` on the routed one; the routed measurements in
+`runs/routed_measurements.txt`. Sign-off run S8 gave SIGNOFF PASS on the
+routed database of run T7, with the kit's extra DRC rules left out (below).
 
-Open:
+Open, and what was not checked:
 
-- Setup misses by 16 ps at one endpoint at the slow corner (S5,
-  `u_packet_decoder/block_time[1]` to lane z's `dt_capture[15]`), listed in
-  `signoff/pending`. A 0.72 ns hold delay cell sits at the start register's
-  output, and after the detailed reroute a walker `xnor2_1` drives 81 fF at
-  1.06 ns slew on the path. A second repair round, tried once outside the
-  committed flow, left -3 ps on the same endpoint, so the fix belongs on
-  those two cells (`runs/routed_closure.rst`).
-- Neither whole sign-off run has a verdict yet. Every other check had a
-  result, but DRC was still running when this commit was made: two parts of
-  the kit's deck (the well rules and the latch-up rules) had run for 110
-  minutes in S4 and 55 minutes in S5, while the others took 20 to 40. So
-  `runs/signoff.csv`, which `--record` writes at the end of a run, does not
-  exist yet, and the DRC of this layout is unknown.
+- The whole sign-off runs leave out the kit's extra DRC rule set
+  (`decks.extra_rules = false` in `signoff/witham_bts.toml`), as a release run
+  does above 10,000 cells, because its parts run on one core each and take
+  hours on this die. They were run once, with `--only drc`, on the
+  layout of S5, which still had abutted macros: the parts other than
+  latch-up ended with no marker, the largest after 2 h 10 min, and the
+  latch-up part (LU.c and LU.c1) had not ended at the command's limit of
+  180 minutes. They were not run on T7's layout.
+- The kit's density rules were not run, and the block has no metal fill.
+- Setup at the slow corner passes by 17 ps on one endpoint, from lane y's
+  position capture through its final add to `out_data[127]` of the output
+  register, whose gated clock arrives 0.48 ns before the launch register's.
+  Every other endpoint has at least 0.21 ns. A full detailed reroute moved
+  that path by up to 0.2 ns, so any later edit of the routed database needs
+  the sign-off run again. The flow's own slack read 14 to 15 ps better than
+  sign-off's in S6 and S7.
+- S7 and S8 ran in this checkout, in which every stage was rebuilt from
+  synthesis with the committed flow, and S7's only failure was the open-item
+  row that it found empty. No `make signoff` from a clean clone has yet given
+  SIGNOFF PASS, which is what signed off means here, so the design is not
+  yet signed off. An earlier clean clone matched this checkout's synthesis
+  and floorplan byte for byte and placed one cell differently
+  (`runs/routed_closure.rst`); with 17 ps of setup margin, such a difference
+  could decide the verdict.
 - Four control mutants of the CI selection survive, and one of them is
   equivalent. The lane's `s1_low_2a[2]` stuck at 1 can never change a result,
   because no other addend of `s2_sum` has a bit below bit 8, so forcing bit 2
@@ -95,13 +110,8 @@ Open:
   old-tail write are visible only at the memory pins. A bench monitor on the
   macros caught all three, but the sign-off command's design check rejects a
   bench that reaches inside the design, so it was taken out.
-- Runs repeat closely but not exactly at 8 threads: a clean clone matched
-  this checkout's synthesis and floorplan byte for byte, and its placement
-  mirrored one cell more (14,770 against 14,769), which changed the routed
-  slack by a few picoseconds.
-- Hand-off views (LEF, a Liberty timing model per corner) are not written.
-
-The design is not signed off.
+- The typical-corner model has no sign-off behind it and is an estimate, and
+  no chip-level timing has been run with any of the models.
 
 ## Using it
 
@@ -122,7 +132,8 @@ project's own checks (`check-floorplan`, `check-four-state`,
 placed netlist with its negative tests). A clean clone with an empty HOME ran
 it in 27 min 38 s on a loaded machine (commit `9d085fa`).
 
-Other targets: `make final` (the flow to GDS), `make signoff` (the flow, the
+Other targets: `make final` (the flow to GDS), `make views` (the hand-off
+views in `build/witham_bts/views`), `make signoff` (the flow, the
 own checks on the routed design, which write `runs/routed_*.txt`, and the
 whole sign-off run, recorded in `runs/signoff.csv`), `make bench` (the bench alone), `make bench-lanes2` (the
 bench on a copy of the RTL with two lanes), `make check-collision-selftest`
