@@ -27,6 +27,38 @@ foreach inst [$block getInsts] {
 # stage. Its full reroute cost single paths up to 0.2 ns of setup (run F6),
 # and this round's reroute can cost as much.
 global_route -start_incremental
+
+# Buffer the slow XOR outputs on the worst paths. The kit has one size of
+# xor2 and xnor2, so sizing cannot speed them. In run T7 the one path under
+# 0.2 ns of setup ended on an sg13g2_xnor2_1 driving 40 fF at 0.54 ns.
+set slow_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.25] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || ![$pin is_driver]} continue
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || ![string match "sg13g2_x*or2_1" [$cell name]]} continue
+    if {[get_property $pin slew_max] < 0.4} continue
+    dict set slow_drivers [get_full_name $pin] [sta::sta_to_db_pin $pin]
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set buffered 0
+dict for {name output} $slow_drivers {
+  set net [$output getNet]
+  set buffer [odb::dbInst_create $block $buffer_master xor_buffer_$buffered]
+  set short [odb::dbNet_create $block xor_buffer_net_$buffered]
+  $output disconnect
+  $output connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[[$output getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "touch: buffered $name"
+  incr buffered
+}
+puts "touch: $buffered XOR outputs buffered"
+
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.25
 repair_timing -hold -hold_margin 0.04
