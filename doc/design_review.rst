@@ -11,8 +11,8 @@ Each row names the test or run that covers it. Bench runs are named by their
 arguments (``test=NAME``), and the other checks are the floorplan check in CI
 and the run records in ``runs/``. A row is closed only when its test or run
 exists and passes. The bench statuses come from the sign-off command's bench
-run on the RTL of commit ``ec33ee3``, and the routed figures from runs S7
-and S8 on the database of run T7 (``runs/routed_closure.rst``).
+run on the RTL of commit ``ec33ee3``, and the routed figures from run S9
+on the database of run T9 (``runs/routed_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ and S8 on the database of run T7 (``runs/routed_closure.rst``).
        in it and in the channel mouths.
      - floorplan check in CI, and routed clock skew and wire length in
        ``runs/``
-     - closed: the floorplan check passes on the routed database of run S7, with the 100.32 um column; routed skew 0.585 ns (slow) and 0.269 ns (fast) over 4,174 register and macro clock pins, 153.0 mm of clock wire in 1,261 nets, and 11 SRAM write-path nets with wire in the west column (1.67 mm, longest 399.7 um), in ``runs/routed_measurements.txt``
+     - closed: the floorplan check passes on the routed database of run S9, with the 100.32 um column; routed skew 0.583 ns (slow) and 0.269 ns (fast) over 4,174 register and macro clock pins, 153.1 mm of clock wire in 1,261 nets, and 11 SRAM write-path nets with wire in the west column (1.67 mm, longest 399.7 um), in ``runs/routed_measurements.txt``
    * - DR-6
      - Channel A held lanes x and y at about 62% density before the clock tree
        and repair, 73 to 85% after, beyond the 68% that routes here, while the
@@ -101,7 +101,7 @@ and S8 on the database of run T7 (``runs/routed_closure.rst``).
        loaded, and area is reserved at the pin edges.
      - sign-off hold at slow and fast, with the count and area of hold cells
        in ``runs/``
-     - closed: sign-off run S8 meets hold in both modes at every corner, with 1,185 hold and delay cells (19,349 um2) in ``runs/routed_measurements.txt``
+     - closed: sign-off run S9 meets hold in both modes at every corner, with 1,185 hold and delay cells (19,349 um2) in ``runs/routed_measurements.txt``
    * - DR-8
      - With two lanes, a lane needs operands from both channels, up to 3.4 mm
        apart (about 1.6 ns), and the plan had neither floorplan nor pipeline
@@ -120,7 +120,7 @@ and S8 on the database of run T7 (``runs/routed_closure.rst``).
        a reset.
      - ``test=rbus``, the delay across a reset in mid-traffic, and the
        four-state simulation of ``rbus_out_valid``
-     - closed: ``test=rbus`` and the four-state check pass, the latter also on the final netlist of run S7
+     - closed: ``test=rbus`` and the four-state check pass, the latter also on the final netlist of run S9
    * - DR-10
      - ``SET_TIME`` with particles valid left active particles unable to pass
        the acceptance rule, refused every later ``STEP`` and wrapped level

@@ -178,7 +178,7 @@ cell on ``clk``, because your clock tree drives that pin. The files
 ``witham_bts_CORNER.sdc`` beside them are those generated constraints. The
 models carry neither the block's 5% derates nor its port budgets, so apply
 your own. No sign-off covers the typical corner, so its model is an
-estimate. The views of run T7 were read back by OpenROAD (the LEF with 815 pins,
+estimate. The views of run T9 were read back by OpenROAD (the LEF with 815 pins,
 and the three models) and by Yosys without a message, but no chip-level
 timing has been run with them.
 
@@ -186,8 +186,8 @@ The block is signed off as one flat level, so there is no inner hierarchy to
 time flat. You can time the block in the chip from its Liberty models, or flat
 from its netlist and SPEF.
 
-The figures below come from sign-off run S8 and the routed measurements of
-run S7, both on the routed database of run T7 (``runs/runs.rst``).
+The figures below come from run S9, sign-off and the routed measurements on
+the routed database of run T9 (``runs/runs.rst``).
 
 =============================================  ==========================================
 Figure                                         Value
@@ -196,9 +196,9 @@ outline, width by height                       2,494.80 by 1,247.40 um
 standard cells                                 34,832 synthesized, 33,290 of them logic
 clock insertion delay, ``clk`` pin to the      2.118 ns (slow), 0.890 ns (fast)
 port registers (mean)
-worst setup slack, slow                        +0.017 ns
+worst setup slack, slow                        +0.168 ns
 worst hold slack, every mode and corner        +0.016 ns
-power in the sustained workload                85.19 mW at the typical corner
+power in the sustained workload                85.18 mW at the typical corner
 static IR drop, ``VDD`` and ``VSS``            0.063% and 0.055%, ideal supplies at the
                                                TopMetal1 pins
 scan chain length                              6 chains of 521 flops and 2 of 520

@@ -267,11 +267,55 @@ Sign-off's slow-corner setup slack is +0.017 ns on the same output-register
 endpoint, and the next endpoint has +0.213 ns. Sign-off read 14 ps less than
 the flow here and 15 ps less in S6.
 
-A third repair step was written and started once, outside the committed
-flow: before sizing, it put an ``sg13g2_buf_4`` after each ``xor2_1`` or
-``xnor2_1`` with more than 0.4 ns of slew on a path under 0.25 ns of setup
-(one cell in T7's starting database, the add's last ``xnor2_1``). It was
-stopped in its reroute once S8 had passed, so its effect is not known.
+Runs T9 and S9: a buffer after the add's last XOR
+-------------------------------------------------
+
+S8 passed by 17 ps, less than the 14 to 15 ps by which the flow's slack and
+sign-off's differed, and less than a clean clone's one-cell difference in
+placement could move. The path's largest single stage was the add's last
+``sg13g2_xnor2_1`` driving 40 fF towards the east region at 0.54 ns slew, and
+the kit has no larger xor2 or xnor2. The second repair round now first puts
+an ``sg13g2_buf_4`` after each ``xor2_1`` or ``xnor2_1`` with more than
+0.4 ns of slew on a path under 0.25 ns of setup, before it sizes. On E6's
+database that is this one cell:
+
+.. code-block:: text
+
+   touch: buffered u_lane_array/g_lane_per_axis.g_axis[1].u_adder/_672_/Y
+   touch: 1 XOR outputs buffered
+
+T9 is the second repair round with this step, and S9 is ``make signoff`` on
+it: the routed checks (all five pass) and the whole sign-off run with
+``--record``.
+
+==========  ===========================  ===========  ===========  ===========  ===========
+Run         Database                     Setup slow   Hold fast    Slew, cap    Source
+==========  ===========================  ===========  ===========  ===========  ===========
+T7          before its reroute           +0.197 ns    n/a          n/a          flow, +/-11% RC
+T7          routed                       +0.031 ns    +0.038 ns    8, 0 (1)     flow, +/-11% RC
+S8          T7                           +0.017 ns    +0.016 ns    pass         sign-off
+T9          before its reroute           +0.253 ns    n/a          n/a          flow, +/-11% RC
+T9          routed                       +0.183 ns    +0.040 ns    8, 0 (1)     flow, +/-11% RC
+S9          T9                           +0.168 ns    +0.016 ns    pass         sign-off
+==========  ===========================  ===========  ===========  ===========  ===========
+
+(1) Pins over the flow's own 1.0 ns limit. The kit's limit is met.
+
+.. code-block:: text
+
+   routed checks: all 5 pass
+   PASS  slack        42 of 42 items passed, 226 s
+   PASS  clocks       10 of 10 items passed, 1032 s
+   PASS  lvs          11 of 11 items passed, 1561 s
+   PASS  drc          3 of 3 items passed, 1661 s
+   figures: ... power_mw=85.178 period_ns=8.51 setup_slack_ns=0.16822 hold_slack_ns=0.016318 ...
+   SIGNOFF PASS witham_bts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's worst setup endpoint is still the output register's
+``out_data[127]``, now at +0.168 ns, and the next has +0.233 ns. The buffer
+took 0.15 ns from the path. Hold is unchanged at +0.016 ns, and the hold
+cells (1,185, 19,349 um2) are the same. ``runs/signoff.csv`` is S9's record,
+and the routed tables and the layout picture come from T9.
 
 Not checked
 -----------
@@ -287,9 +331,9 @@ and LU.c1) had not ended at the command's limit of 180 minutes:
    ERROR drc          2 of 3 items passed, 11403 s
      error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
-The kit's density rules were not run, and the block has no metal fill. S7 and
-S8 ran in this checkout, where every stage was rebuilt from synthesis with
-the committed flow, and not in a clean clone. The placed utilization in the
+The kit's density rules were not run, and the block has no metal fill. S7,
+S8 and S9 ran in this checkout, where every stage was rebuilt from synthesis
+with the committed flow, and not in a clean clone. The placed utilization in the
 routed floorplan table (96.51%) counts the filler cells, and is recorded
 only. The flow's own timing reads only the functional constraints, so
 shift-mode timing is known only from sign-off.

@@ -33,6 +33,8 @@ S6     E6 under ``signoff``         signoff -0.104      -0.104    +0.023    n/a 
 T7     E6 after ``5_touch``         touch   +0.031      0.000     +0.038    n/a          0 router  530,999     closure
 S7     T7 under ``make signoff``    signoff +0.017      0.000     +0.016    n/a          0 main    530,999     closure
 S8     T7 under ``signoff``         signoff +0.017      0.000     +0.016    n/a          0 main    530,999     closure
+T9     E6, ``5_touch`` with buffer  touch   +0.183      0.000     +0.040    n/a          0 router  530,999     closure
+S9     T9 under ``make signoff``    signoff +0.168      0.000     +0.016    n/a          0 main    530,999     closure
 =====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -47,4 +49,6 @@ extra rule set did not finish. From S6 on, sign-off runs the kit's main DRC
 rules only, as a release run does above 10,000 cells. F6's hold figure is
 the routed database before repair, at the slow corner. S7 failed only on the
 open-item row for setup, which nothing failed under any more; S8 is the
-whole run again without that row, and gave SIGNOFF PASS.
+whole run again without that row, and gave SIGNOFF PASS. T9 adds a buffer
+after a slow XOR output to the second repair round, and S9, ``make
+signoff`` on it, gave SIGNOFF PASS with all routed checks passing.

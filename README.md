@@ -14,35 +14,34 @@ corner.
 ## Targets and results
 
 The RTL is frozen at commit `e158450` (doc/specification.rst, RTL freeze).
-The routed figures come from runs S7 and S8 on the database of run T7, which
-this checkout built from synthesis on with the flow of commit `7048e8c`.
-S7 is `make signoff` (the routed checks and the whole sign-off run) and S8
-the whole sign-off run again, after the open-item row that S7 found empty was
-removed. Run names refer to `runs/runs.rst`.
+The routed figures come from run S9, `make signoff` (the routed checks and
+the whole sign-off run) on the database of run T9, which this checkout built
+from synthesis on with the flow of commit 257694b. Run names refer to
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | +0.017 ns | S8 |
-| Hold at every corner and mode, sign-off | 0 ns | +0.016 ns, worst of both modes and three corners | S8 |
-| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S8 |
-| Port skew and clock slew | sign-off's clocks check | port skew 0.305 ns (at most 0.5), clock slew 95 ps (at most 150) | S8 |
-| DRC, the kit's main rules | no marker | 0 markers, 590 rules; extra rules and density not run | S8 |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults | S8 |
-| `out_ready` to the macro enables, slow | 0 ns | +0.692 ns | S7, `runs/routed_measurements.txt` |
-| `out_ready` to the clock-gate enables, slow | 0 ns | +0.503 ns | S7, `runs/routed_measurements.txt` |
-| Return bus register stages | exactly two | 2 on all 193 bits | S7, `runs/routed_measurements.txt` |
+| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | +0.168 ns | S9 |
+| Hold at every corner and mode, sign-off | 0 ns | +0.016 ns, worst of both modes and three corners | S9 |
+| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S9 |
+| Port skew and clock slew | sign-off's clocks check | port skew 0.308 ns (at most 0.5), clock slew 94 ps (at most 150) | S9 |
+| DRC, the kit's main rules | no marker | 0 markers, 590 rules; extra rules and density not run | S9 |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults | S9 |
+| `out_ready` to the macro enables, slow | 0 ns | +0.768 ns | S9, `runs/routed_measurements.txt` |
+| `out_ready` to the clock-gate enables, slow | 0 ns | +0.516 ns | S9, `runs/routed_measurements.txt` |
+| Return bus register stages | exactly two | 2 on all 193 bits | S9, `runs/routed_measurements.txt` |
 | Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | F6 |
-| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.15% | S7, `runs/routed_floorplan_check.txt` |
-| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S7 |
+| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.15% | S9, `runs/routed_floorplan_check.txt` |
+| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S9 |
 | Channel density after repair, placed | at most 60% | 46.4% (A), 46.1% (B) | F6 |
-| Hold cells | reported | 1,185 cells, 19,349 um2 | S7 |
+| Hold cells | reported | 1,185 cells, 19,349 um2 | S9 |
 | j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload` |
 | Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | CI selection, commit `4b03c2e` |
 | Line and branch coverage | sign-off's bars | 98.9% and 97.2% | CI, commit `25973db` |
-| Power, sustained workload | reported | 85.19 mW at the typical corner, `test=workload` | S8 |
-| Static IR drop | 3% per rail | 0.063% (VDD), 0.055% (VSS), ideal supplies at the TopMetal1 pins | S8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S8 |
+| Power, sustained workload | reported | 85.18 mW at the typical corner, `test=workload` | S9 |
+| Static IR drop | 3% per rail | 0.063% (VDD), 0.055% (VSS), ideal supplies at the TopMetal1 pins | S9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S9 |
 
 ## RTL freeze
 
@@ -73,8 +72,9 @@ the flow from synthesis to GDS with two routed repair stages; the hand-off
 views (`make views`); the scan-shift simulation of the eight chains, the
 floorplan check and the four-state check, run in CI on the placed design and
 by `make signoff` on the routed one; the routed measurements in
-`runs/routed_measurements.txt`. Sign-off run S8 gave SIGNOFF PASS on the
-routed database of run T7, with the kit's extra DRC rules left out (below).
+`runs/routed_measurements.txt`. `make signoff` in run S9 gave SIGNOFF PASS
+on the routed database of run T9, with the kit's extra DRC rules left out
+(below), and its routed checks all passed.
 
 Open, and what was not checked:
 
@@ -85,23 +85,20 @@ Open, and what was not checked:
   layout of S5, which still had abutted macros: the parts other than
   latch-up ended with no marker, the largest after 2 h 10 min, and the
   latch-up part (LU.c and LU.c1) had not ended at the command's limit of
-  180 minutes. They were not run on T7's layout.
+  180 minutes. They were not run on T9's layout.
 - The kit's density rules were not run, and the block has no metal fill.
-- Setup at the slow corner passes by 17 ps on one endpoint, from lane y's
-  position capture through its final add to `out_data[127]` of the output
-  register, whose gated clock arrives 0.48 ns before the launch register's.
-  Every other endpoint has at least 0.21 ns. A full detailed reroute moved
-  that path by up to 0.2 ns, so any later edit of the routed database needs
-  the sign-off run again. The flow's own slack read 14 to 15 ps better than
-  sign-off's in S6 and S7.
-- S7 and S8 ran in this checkout, in which every stage was rebuilt from
-  synthesis with the committed flow, and S7's only failure was the open-item
-  row that it found empty. No `make signoff` from a clean clone has yet given
+- Setup at the slow corner passes by 0.168 ns, worst on one endpoint from
+  lane y's position capture through its final add to `out_data[127]` of the
+  output register, whose gated clock arrives 0.48 ns before the launch
+  register's. A full detailed reroute moved that path by up to 0.2 ns, so any
+  later edit of the routed database needs the sign-off run again. The flow's
+  own slack read 14 to 15 ps better than sign-off's in S6 and S8.
+- S9 ran in this checkout, in which every stage was rebuilt from synthesis
+  with the committed flow. No `make signoff` from a clean clone has yet given
   SIGNOFF PASS, which is what signed off means here, so the design is not
   yet signed off. An earlier clean clone matched this checkout's synthesis
   and floorplan byte for byte and placed one cell differently
-  (`runs/routed_closure.rst`); with 17 ps of setup margin, such a difference
-  could decide the verdict.
+  (`runs/routed_closure.rst`).
 - Four control mutants of the CI selection survive, and one of them is
   equivalent. The lane's `s1_low_2a[2]` stuck at 1 can never change a result,
   because no other addend of `s2_sum` has a bit below bit 8, so forcing bit 2
@@ -130,7 +127,7 @@ checks (`make place`), `signoff run --early` on the placed database, and the
 project's own checks (`check-floorplan`, `check-four-state`,
 `check-four-state-rtl`, `check-selftest`, and the scan-shift simulation on the
 placed netlist with its negative tests). A clean clone with an empty HOME ran
-it in 27 min 38 s on a loaded machine (commit `9d085fa`).
+`.ci/run` in 31 min 13 s on a loaded machine (commit `3be4fd8`).
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
 views in `build/witham_bts/views`), `make signoff` (the flow, the
