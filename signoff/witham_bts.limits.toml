@@ -102,3 +102,10 @@ max = 1000
 [[goal]]
 figure = "bench_wb_cycles_per_kparticle"
 max = 4000
+
+# Outline fixed at RTL freeze: 2:1 die of 2,494.80 x 1,247.40 um, from 53%
+# starting utilization of the frozen netlist with its seven macros
+[[goal]]
+figure = "die_area_um2"
+min = 3111900
+max = 3112100
