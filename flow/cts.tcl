@@ -18,8 +18,11 @@ source flow/clock_split.tcl
 global_connect
 detailed_placement
 
-# Read the constraints again, so that port budgets count from the built tree
+# Balance the branches on the propagated tree, then read the constraints
+# again, so that port budgets count from the balanced tree
 set ::clock_tree_built 1
+read_flow_constraints
+source flow/clock_balance.tcl
 read_flow_constraints
 estimate_parasitics -placement
 
@@ -43,4 +46,5 @@ close $summary
 puts [exec cat $report_dir/cts_summary.txt]
 report_clock_skew > $report_dir/cts_skew.txt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/cts_setup.txt
+report_path_skew $report_dir/cts_path_skew.txt 20
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/cts_hold.txt

@@ -18,6 +18,11 @@ write_verilog -remove_cells $filler_cells $build_dir/final/$design.v
 extract_corners $build_dir/final/parasitics
 file copy -force $build_dir/final/parasitics/nominal.spef $build_dir/final/$design.spef
 report_stage final
+
+# Report the clock branches and the skew on the worst paths
+source flow/clock_branches.tcl
+report_branches [clock_branches] $report_dir/final_clock_branches.txt
+report_path_skew $report_dir/final_path_skew.txt 20
 utl::teeStringBegin
 report_design_area
 set area [string trim [utl::teeStringEnd]]

@@ -105,7 +105,7 @@ place-early: $(FLOW_BUILD)/3_place.odb
 
 # Clock tree and its repair
 $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_split.tcl $(FLOW_STAMPS)/place.sum)
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/place.sum)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sum | $(FLOW_BUILD)/3_place.odb
 	$(call flow_run,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
@@ -133,7 +133,7 @@ $(FLOW_BUILD)/5_touch.odb: $(FLOW_STAMPS)/touch.sum | $(FLOW_BUILD)/5_eco.odb
 
 # Final database and GDS
 $(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/touch.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/touch.sum)
+	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/clock_branches.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/touch.sum)
 
 $(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_touch.odb
 	$(call flow_run,6_finish,$(OPENROAD_RUN) flow/finish.tcl)

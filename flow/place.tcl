@@ -48,10 +48,11 @@ repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup at the slow corner
+# Repair setup at the slow corner. Mirroring is not optimized, because
+# optimize_mirroring flipped four return-bus flops differently in two builds
+# of one netlist, with every position the same.
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement
 global_connect
 estimate_parasitics -placement

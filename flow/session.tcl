@@ -111,3 +111,50 @@ proc report_stage {name} {
     -sort_by_slack -fields {fanout cap slew} -digits 3 > $::report_dir/${name}_hold.txt
   report_check_types -max_slew -max_capacitance -violators > $::report_dir/${name}_electrical.txt
 }
+
+# Find the clock pin of the register or memory port at a data pin. The path
+# end's own endpoint_clock_pin property crashes on max-delay ends.
+proc register_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  set port [get_property $pin lib_pin_name]
+  set names [expr {[string match {[AB]_*} $port] ? "[string index $port 0]_CLK" : "CLK"}]
+  return [get_pins -quiet [get_full_name $cell]/$names]
+}
+
+# Report launch and capture clock arrivals on the worst setup paths at the
+# slow corner. Both are late arrivals, so their difference is the skew that
+# the path sees before derates and pessimism removal. The path ends are read
+# out first, because a pin's arrival query frees them.
+proc report_path_skew {path count} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $end slack] [get_property $end startpoint] [get_property $end endpoint]]
+  }
+  set ends [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]]
+  set channel [open $path w]
+  puts $channel [format "%8s %8s %8s %8s  %s" slack launch capture skew "startpoint -> endpoint"]
+  foreach end $ends {
+    lassign $end slack start finish
+    set launch ""
+    set capture ""
+    if {[string first / [get_full_name $start]] >= 0} {
+      set clock_pin [register_clock_pin $start]
+      if {$clock_pin ne ""} {
+        set launch [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    if {[string first / [get_full_name $finish]] >= 0} {
+      set clock_pin [register_clock_pin $finish]
+      if {$clock_pin ne ""} {
+        set capture [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    set skew [expr {$launch ne "" && $capture ne "" ? [format %.3f [expr {$launch - $capture}]] : "-"}]
+    puts $channel [format "%8.3f %8s %8s %8s  %s -> %s" $slack \
+      [expr {$launch eq "" ? "port" : [format %.3f $launch]}] \
+      [expr {$capture eq "" ? "port" : [format %.3f $capture]}] \
+      $skew [get_full_name $start] [get_full_name $finish]]
+  }
+  close $channel
+}
