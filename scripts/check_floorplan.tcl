@@ -43,21 +43,27 @@ set aspect [expr {$die_width / $die_height}]
 record "outline aspect" [format "%.2f x %.2f um, %.4f:1" $die_width $die_height $aspect] "2:1 within 1%, wide" \
   [expr {abs($aspect / 2.0 - 1.0) <= 0.01}]
 
-# Measure standard-cell and macro area of one block in um2
+# Measure standard-cell, macro and filler area of one block in um2. Filler
+# and decap cells (LEF class CORE SPACER) only take sites that nothing else
+# uses, so they are counted apart. A tap cell would count as a cell, because
+# its sites are taken before placement, but the kit has none.
 proc cell_areas {target} {
   set scale [expr {double([$target getDbUnitsPerMicron]) ** 2}]
   set cells 0.0
   set macros 0.0
+  set fillers 0.0
   foreach inst [$target getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $scale}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set fillers [expr {$fillers + $area}]
     } else {
       set cells [expr {$cells + $area}]
     }
   }
-  return [list $cells $macros]
+  return [list $cells $macros $fillers]
 }
 
 # Starting utilization, counted on the floorplan database as the floorplan
@@ -71,14 +77,15 @@ set same_core [expr {[$start_core xMin] == [$core xMin] && [$start_core yMin] ==
   && [$start_core xMax] == [$core xMax] && [$start_core yMax] == [$core yMax]}]
 record "floorplan database" [expr {$same_core ? "same core" : "different core"}] "same core as placed" $same_core
 set core_area [expr {($core_xMax - $core_xMin) * ($core_yMax - $core_yMin)}]
-lassign [cell_areas $start_block] start_cells start_macros
+lassign [cell_areas $start_block] start_cells start_macros start_fillers
 set utilization [expr {100.0 * ($start_cells + $start_macros) / $core_area}]
 record "starting utilization" [format "%.2f %% (%.0f + %.0f um2)" $utilization $start_cells $start_macros] \
   "53 % within 0.5 points" [expr {abs($utilization - 53.0) <= 0.5}]
 odb::dbDatabase_destroy $start_db
-lassign [cell_areas $block] placed_cells placed_macros
-record "placed utilization" [format "%.2f %%" [expr {100.0 * ($placed_cells + $placed_macros) / $core_area}]] \
-  "recorded only" 1
+lassign [cell_areas $block] placed_cells placed_macros placed_fillers
+record "placed utilization" [format "%.2f %% (%.0f + %.0f um2, no filler)" \
+  [expr {100.0 * ($placed_cells + $placed_macros) / $core_area}] $placed_cells $placed_macros] "recorded only" 1
+puts [format "floorplan check: %.0f um2 of filler and decap cells left out of the placed utilization" $placed_fillers]
 
 # Find the memories by wrapper
 set macros {}
