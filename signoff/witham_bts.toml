@@ -8,12 +8,21 @@ gds = "build/witham_bts/final/witham_bts.gds"
 
 # The kit's own views; the flow platform's copy of the single-port Liberty
 # limits A_DOUT to a load that no capture flop meets.
+#
+# The simulation models are the project's. The kit's two-port model returns
+# the old word when a read meets a write of the same address, which its
+# datasheet leaves undefined, and the mutants check simulates the RTL
+# without the wrapper's collision assertion. These models return a wrong word
+# and flag such a read, and flag a write-through on the single-port
+# memories, which the block never issues.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/sram_sp_512x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_tp_512x32_model.sv"]
 
 [[mode]]
 name = "func"
