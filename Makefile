@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 # Continuous integration: function, placement, constraints, floorplan, own checks
 test: function place early check-floorplan check-four-state check-four-state-rtl check-selftest \
-  check-scan-shift-place check-scan-shift-selftest
+  check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest
 
 # Bench only, for quick work on the RTL
 bench:
@@ -25,18 +25,21 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Full build, the own checks on the routed design, and the whole sign-off run,
-# recorded in runs/signoff.csv. Both parts run, and either failing fails.
+# Full build, the hand-off views, the own checks on the routed design and its
+# views, and the whole sign-off run, recorded in runs/signoff.csv. Every part
+# runs, and any failing fails.
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	exit $$status
 
-# Own checks on the final database and netlist, each run even when one before
-# it fails
+# Own checks on the final database, netlist and views, each run even when one
+# before it fails
 .PHONY: routed-checks
-ROUTED_CHECKS := routed-floorplan routed-four-state check-scan-shift measure-routed check-measure-selftest
+ROUTED_CHECKS := routed-floorplan routed-four-state check-scan-shift measure-routed check-measure-selftest \
+  check-views check-views-selftest
 routed-checks:
 	@failed=""; \
 	for check in $(ROUTED_CHECKS); do \

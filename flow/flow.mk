@@ -143,16 +143,20 @@ $(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_t
 	$(call flow_run,6_picture,klayout -zz -r flow/picture.py -rd layout=$@ \
 	  -rd picture=$(FLOW_BUILD)/reports/final.png -rd platform=$(FLOW_PLATFORM))
 
-# Hand-off views: the LEF and one Liberty model a corner, each corner in a
-# session of its own, since with several loaded the fast model takes the slow
-# corner's clock-to-output; then the GDS, netlist, SPEF and SDC beside them
+# Hand-off views: for each corner the standalone constraints, then the
+# Liberty model, and the LEF with the slow model. Each corner has sessions of
+# its own, since with several loaded the fast model takes the slow corner's
+# clock-to-output. Then the GDS, netlist, SPEF and SDC beside them.
 $(FLOW_STAMPS)/views.sum: $(FLOW_STAMPS)/final.sum flow-force
 	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/views.tcl $(FLOW_STAMPS)/final.sum)
 
 $(FLOW_BUILD)/views/witham_bts.lef: $(FLOW_STAMPS)/views.sum | $(FLOW_BUILD)/final/witham_bts.gds
-	$(call flow_run,7_views_slow,env VIEW_CORNER=slow VIEW_LEF=1 $(OPENROAD_RUN) flow/views.tcl)
-	$(call flow_run,7_views_typical,env VIEW_CORNER=typical $(OPENROAD_RUN) flow/views.tcl)
-	$(call flow_run,7_views_fast,env VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_slow_constraints,env VIEW_CORNER=slow VIEW_STEP=constraints $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_slow_model,env VIEW_CORNER=slow VIEW_STEP=model VIEW_LEF=1 $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_typical_constraints,env VIEW_CORNER=typical VIEW_STEP=constraints $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_typical_model,env VIEW_CORNER=typical VIEW_STEP=model $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_fast_constraints,env VIEW_CORNER=fast VIEW_STEP=constraints $(OPENROAD_RUN) flow/views.tcl)
+	$(call flow_run,7_views_fast_model,env VIEW_CORNER=fast VIEW_STEP=model $(OPENROAD_RUN) flow/views.tcl)
 	cp $(FLOW_BUILD)/final/witham_bts.gds $(FLOW_BUILD)/final/witham_bts.v $(FLOW_BUILD)/views/
 	cp $(FLOW_BUILD)/final/parasitics/slow.spef $(FLOW_BUILD)/views/witham_bts_slow.spef
 	cp $(FLOW_BUILD)/final/parasitics/fast.spef $(FLOW_BUILD)/views/witham_bts_fast.spef

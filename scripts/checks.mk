@@ -38,6 +38,11 @@ bench-lanes2:
 check-collision-selftest:
 	tests/cases/link_collision.sh
 
+# Memory models seen to flag a held read enable and a decoder without its wait
+.PHONY: check-memory-model-selftest
+check-memory-model-selftest:
+	tests/cases/memory_model_flags.sh
+
 # Scan shift through every chain, on the placed and on the final netlist
 SCAN_SHIFT_DIR ?= build/scan_shift
 FINAL_NETLIST ?= $(FLOW_BUILD)/final/witham_bts.v
@@ -76,3 +81,26 @@ check-measure-selftest: $(FLOW_BUILD)/final/witham_bts.gds
 	  MEASURE_ODB=$(MEASURE_ODB) tests/cases/$$test.sh || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "selftest: failed:$$failed"; exit 1; fi
+
+# Hand-off views read as a chip owner first reads them, into a short report
+VIEWS ?= $(FLOW_BUILD)/views
+VIEWS_ODB ?= $(FLOW_BUILD)/final/witham_bts.odb
+VIEWS_WORK ?= build/views_check
+VIEWS_REPORT ?= runs/routed_views_check.txt
+VIEWS_SELFTESTS := views_two_corner_model views_moved_pin
+.PHONY: check-views check-views-selftest
+
+check-views:
+	VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_WORK=$(VIEWS_WORK) VIEWS_REPORT=$(VIEWS_REPORT) \
+	  scripts/check_views.sh
+
+# Views check seen to fail on a fast model written with both corners loaded
+# and on an abstract with a pin on the wrong edge
+check-views-selftest:
+	@failed=""; \
+	for test in $(VIEWS_SELFTESTS); do \
+	  echo "selftest: $$test"; \
+	  VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) tests/cases/$$test.sh || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "selftest: failed:$$failed"; exit 1; fi; \
+	echo "selftest: all $(words $(VIEWS_SELFTESTS)) negative tests saw the views check fail"
