@@ -3,7 +3,7 @@
 source flow/config.tcl
 source flow/session.tcl
 set_thread_count $thread_count
-load_stage $build_dir/5_touch.odb {slow fast}
+load_stage $build_dir/5_skew.odb {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
 file mkdir $build_dir/final

@@ -36,7 +36,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco touch final views flow-clean
+.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco touch skew final views flow-clean
 .PHONY: flow-force
 
 synth: $(FLOW_BUILD)/synth/witham_bts.v
@@ -47,6 +47,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 touch: $(FLOW_BUILD)/5_touch.odb
+skew: $(FLOW_BUILD)/5_skew.odb
 final: $(FLOW_BUILD)/final/witham_bts.gds
 
 # Synthesis, with three lanes for the layout and two for counting
@@ -132,10 +133,17 @@ $(FLOW_BUILD)/5_touch.odb: $(FLOW_STAMPS)/touch.sum | $(FLOW_BUILD)/5_eco.odb
 	$(call flow_run,5_touch,$(OPENROAD_RUN) flow/touch.tcl)
 
 # Final database and GDS
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/touch.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/clock_branches.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/touch.sum)
+# Useful skew on the routed database, then a full reroute
+$(FLOW_STAMPS)/skew.sum: $(FLOW_STAMPS)/touch.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/skew.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/touch.sum)
 
-$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_touch.odb
+$(FLOW_BUILD)/5_skew.odb: $(FLOW_STAMPS)/skew.sum | $(FLOW_BUILD)/5_touch.odb
+	$(call flow_run,5_skew,$(OPENROAD_RUN) flow/skew.tcl)
+
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/skew.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/clock_branches.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/skew.sum)
+
+$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_skew.odb
 	$(call flow_run,6_finish,$(OPENROAD_RUN) flow/finish.tcl)
 	$(call flow_run,6_gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final/witham_bts.def \
 	  -rd gds=$@ -rd platform=$(FLOW_PLATFORM) -rd lefs="$(FLOW_LEFS)" \
