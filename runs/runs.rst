@@ -9,33 +9,42 @@ they come from the flow's own extraction unless the sign-off command is named.
 "Area" is the standard-cell area of the synthesized netlist. The recipes R1 and
 R2 are described in ``runs/lanes_decision.rst``.
 
-=====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
-Run    RTL and recipe               Stage   WNS (ns)    TNS (ns)  Hold      Overflow     DRC       Area (um2)  Record
-                                                                  (ns)
-=====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
-T1     first RTL, R1                place   -0.432      -94.5     n/a       0            n/a       547,069     lanes
-T2     first RTL, R2                place   -1.885      -148.0    n/a       0            n/a       471,315     lanes
-T3     first RTL, default mult.     place   -4.159      -4181.7   n/a       0            n/a       489,676     lanes
-F1     split Booth lane, R1         route   -0.286      -1.02     -0.074    0            0 router  617,905     first pass
-S1     F1 under ``signoff``         signoff see record  n/a       n/a       n/a          see rec.  617,905     first pass
-F2     split Booth lane, R2         route   -0.098      n/a       -0.049    0            0 router  531,946     first pass
-P3     committed RTL, R2            cts     +0.002      0.000     +0.049    0            n/a       530,999     placement
-F3     committed RTL, R2            route   -0.683      n/a       -0.025    0            0 router  530,999     first pass
-S3     F3 under ``signoff``         signoff -0.987      -8.08     -0.019    n/a          not run   530,999     first pass
-F4     frozen RTL, R2, new route    route   -0.444      -12.0     +0.005    0            0 router  530,999     closure
-E4     F4 after ``5_eco``           eco     +0.015      0.000     +0.041    n/a          0 router  530,999     closure
-S4     E4 under ``signoff``         signoff -0.018      -0.018    -0.037    n/a          see rec.  530,999     closure
-E5     clean clone, margin 0.1 ns   eco     +0.018      0.000     +0.039    n/a          0 router  530,999     closure
-S5     E5 under ``signoff``         signoff -0.016      -0.016    pass      n/a          611 main  530,999     closure
-F6     spaced macros, slew 1.0 ns   route   -0.527      -150.6    -0.234    0            0 router  530,999     closure
-E6     F6 after ``5_eco``           eco     -0.089      -0.089    +0.041    n/a          0 router  530,999     closure
-S6     E6 under ``signoff``         signoff -0.104      -0.104    +0.023    n/a          0 main    530,999     closure
-T7     E6 after ``5_touch``         touch   +0.031      0.000     +0.038    n/a          0 router  530,999     closure
-S7     T7 under ``make signoff``    signoff +0.017      0.000     +0.016    n/a          0 main    530,999     closure
-S8     T7 under ``signoff``         signoff +0.017      0.000     +0.016    n/a          0 main    530,999     closure
-T9     E6, ``5_touch`` with buffer  touch   +0.183      0.000     +0.040    n/a          0 router  530,999     closure
-S9     T9 under ``make signoff``    signoff +0.168      0.000     +0.016    n/a          0 main    530,999     closure
-=====  ===========================  ======  ==========  ========  ========  ===========  ========  ==========  ==========
+=====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
+Run    RTL and recipe               Stage    WNS (ns)    TNS (ns)  Hold      Overflow     DRC       Area (um2)  Record
+                                                                   (ns)
+=====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
+T1     first RTL, R1                place    -0.432      -94.5     n/a       0            n/a       547,069     lanes
+T2     first RTL, R2                place    -1.885      -148.0    n/a       0            n/a       471,315     lanes
+T3     first RTL, default mult.     place    -4.159      -4181.7   n/a       0            n/a       489,676     lanes
+F1     split Booth lane, R1         route    -0.286      -1.02     -0.074    0            0 router  617,905     first pass
+S1     F1 under ``signoff``         signoff  see record  n/a       n/a       n/a          see rec.  617,905     first pass
+F2     split Booth lane, R2         route    -0.098      n/a       -0.049    0            0 router  531,946     first pass
+P3     committed RTL, R2            cts      +0.002      0.000     +0.049    0            n/a       530,999     placement
+F3     committed RTL, R2            route    -0.683      n/a       -0.025    0            0 router  530,999     first pass
+S3     F3 under ``signoff``         signoff  -0.987      -8.08     -0.019    n/a          not run   530,999     first pass
+F4     frozen RTL, R2, new route    route    -0.444      -12.0     +0.005    0            0 router  530,999     closure
+E4     F4 after ``5_eco``           eco      +0.015      0.000     +0.041    n/a          0 router  530,999     closure
+S4     E4 under ``signoff``         signoff  -0.018      -0.018    -0.037    n/a          see rec.  530,999     closure
+E5     clean clone, margin 0.1 ns   eco      +0.018      0.000     +0.039    n/a          0 router  530,999     closure
+S5     E5 under ``signoff``         signoff  -0.016      -0.016    pass      n/a          611 main  530,999     closure
+F6     spaced macros, slew 1.0 ns   route    -0.527      -150.6    -0.234    0            0 router  530,999     closure
+E6     F6 after ``5_eco``           eco      -0.089      -0.089    +0.041    n/a          0 router  530,999     closure
+S6     E6 under ``signoff``         signoff  -0.104      -0.104    +0.023    n/a          0 main    530,999     closure
+T7     E6 after ``5_touch``         touch    +0.031      0.000     +0.038    n/a          0 router  530,999     closure
+S7     T7 under ``make signoff``    signoff  +0.017      0.000     +0.016    n/a          0 main    530,999     closure
+S8     T7 under ``signoff``         signoff  +0.017      0.000     +0.016    n/a          0 main    530,999     closure
+T9     E6, ``5_touch`` with buffer  touch    +0.183      0.000     +0.040    n/a          0 router  530,999     closure
+S9     T9 under ``make signoff``    signoff  +0.168      0.000     +0.016    n/a          0 main    530,999     closure
+G1     T9's tree, global route      groute   -0.209      -9.81     +0.046    n/a          n/a       530,999     clean
+G2     balanced, gates moved        groute   -0.251      -1.08     +0.051    n/a          n/a       530,999     clean
+G3     balanced, gates in place     groute   -0.121      -6.52     +0.049    n/a          n/a       530,999     clean
+T10    clean clone, balanced tree   touch    -0.077      -0.077    +0.041    n/a          0 router  530,999     clean
+B10    second clean clone of T10    touch    see record  n/a       n/a       n/a          n/a       530,999     clean
+X10    T10, rebalanced after route  touch    stopped     n/a       n/a       n/a          n/a       530,999     clean
+K10    T10 after ``5_skew``         skew     +0.165      0.000     +0.040    n/a          0 router  530,999     clean
+S10    K10 under ``make signoff``   signoff  +0.096      0.000     +0.025    n/a          0 main    530,999     clean
+L10    K10 under ``--release``      signoff  +0.096      0.000     +0.025    n/a          0 main    530,999     clean
+=====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
 given as n/a. F1 and F2 routed with no marker from the router's own check.
@@ -52,3 +61,14 @@ open-item row for setup, which nothing failed under any more; S8 is the
 whole run again without that row, and gave SIGNOFF PASS. T9 adds a buffer
 after a slow XOR output to the second repair round, and S9, ``make
 signoff`` on it, gave SIGNOFF PASS with all routed checks passing.
+
+G1 to G3 are global routes with the route stage's repair, from T9's
+placement, that judged the clock-branch balancing; their "WNS at tree"
+figures are in ``runs/clean_closure.rst``. T10 and B10 are two clean clones
+built side by side, whose databases were identical after every stage; T10's
+figures after routing are from the flow's own extraction. X10 balanced the
+branches again on T10's extracted wires and was stopped in its reroute.
+K10 is T10 after the useful-skew stage, and S10, ``make signoff`` on it in
+the same clone, gave SIGNOFF PASS with every own check passing. L10 is
+``signoff run --release`` on K10. All of them are recorded in
+``runs/clean_closure.rst``.
