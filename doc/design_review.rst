@@ -10,9 +10,10 @@ that a case could show were kept. A second review of the plan added four cases
 Each row names the test or run that covers it. Bench runs are named by their
 arguments (``test=NAME``), and the other checks are the floorplan check in CI
 and the run records in ``runs/``. A row is closed only when its test or run
-exists and passes. The bench statuses come from the sign-off command's bench
-run on the RTL of commit ``ec33ee3``, and the routed figures from run S9
-on the database of run T9 (``runs/routed_closure.rst``).
+exists and passes. Each status comes from run S10, ``make signoff`` in a
+clean clone at commit ``2acde98`` on the database of run K10, with the
+bench and mutants of the sign-off command and the own routed checks
+(``runs/clean_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +46,10 @@ on the database of run T9 (``runs/routed_closure.rst``).
        independent of ``out_ready``, and an enable is high only in a cycle
        that accesses.
      - ``test=hazards``, a write-back behind a held reply compared with ready
-       high, and an assertion in the RTL on the ports of ``u_mem_link`` in
-       every run
-     - closed: ``test=hazards`` passes, and the assertion passes in every run and was seen to fire on a decoder without its wait
+       high, an assertion in the RTL on the ports of ``u_mem_link`` in
+       every run, and the project's two-port memory model, which corrupts
+       and flags a same-address read during a write
+     - closed: ``test=hazards`` passes, the assertion and the model's flag pass in every run, and both were seen to fire on a decoder without its wait (``tests/cases/memory_model_flags.sh``)
    * - DR-3
      - The acceptance decision came several cycles after the header while the
        two-beat input buffer filled, so a particle took six cycles instead of
@@ -67,8 +69,9 @@ on the database of run T9 (``runs/routed_closure.rst``).
      - A decoder read of an index with a port-B write pending waits for that
        write.
      - ``test=lists``, r, p, r to one level and a write-back of the old tail,
-       with the lists checked against the model
-     - closed: ``test=lists`` passes
+       with the lists checked against the model, on the project's two-port
+       memory model
+     - closed: ``test=lists`` passes, and catches mutant 103 (the decoder without its wait) in S10
    * - DR-5
      - Row y cut the west channels apart. Decoder writes, the clock trunk,
        scan and reset went about 3.2 mm round the rows, with 0.55 pF on one
@@ -80,7 +83,7 @@ on the database of run T9 (``runs/routed_closure.rst``).
        in it and in the channel mouths.
      - floorplan check in CI, and routed clock skew and wire length in
        ``runs/``
-     - closed: the floorplan check passes on the routed database of run S9, with the 100.32 um column; routed skew 0.583 ns (slow) and 0.269 ns (fast) over 4,174 register and macro clock pins, 153.1 mm of clock wire in 1,261 nets, and 11 SRAM write-path nets with wire in the west column (1.67 mm, longest 399.7 um), in ``runs/routed_measurements.txt``
+     - closed: the floorplan check passes on the routed database of run S10, with the 100.32 um column; routed skew 0.640 ns (slow) and 0.271 ns (fast) over 4,174 register and macro clock pins, 155.3 mm of clock wire in 1,648 nets, and 10 SRAM write-path nets with wire in the west column (1.65 mm, longest 396.7 um), in ``runs/routed_measurements.txt``
    * - DR-6
      - Channel A held lanes x and y at about 62% density before the clock tree
        and repair, 73 to 85% after, beyond the 68% that routes here, while the
@@ -101,7 +104,7 @@ on the database of run T9 (``runs/routed_closure.rst``).
        loaded, and area is reserved at the pin edges.
      - sign-off hold at slow and fast, with the count and area of hold cells
        in ``runs/``
-     - closed: sign-off run S9 meets hold in both modes at every corner, with 1,185 hold and delay cells (19,349 um2) in ``runs/routed_measurements.txt``
+     - closed: sign-off run S10 meets hold in both modes at every corner (+0.025 ns), with 1,091 hold and delay cells (17,814 um2) in ``runs/routed_measurements.txt``
    * - DR-8
      - With two lanes, a lane needs operands from both channels, up to 3.4 mm
        apart (about 1.6 ns), and the plan had neither floorplan nor pipeline
@@ -120,7 +123,7 @@ on the database of run T9 (``runs/routed_closure.rst``).
        a reset.
      - ``test=rbus``, the delay across a reset in mid-traffic, and the
        four-state simulation of ``rbus_out_valid``
-     - closed: ``test=rbus`` and the four-state check pass, the latter also on the final netlist of run S9
+     - closed: ``test=rbus`` and the four-state check pass, the latter also on the final netlist of run S10
    * - DR-10
      - ``SET_TIME`` with particles valid left active particles unable to pass
        the acceptance rule, refused every later ``STEP`` and wrapped level
@@ -149,7 +152,7 @@ on the database of run T9 (``runs/routed_closure.rst``).
      - The test enables come from ``scan_en`` alone, and one run drives
        ``test_mode`` and checks the held SRAM enables and the reset bypass.
      - ``test=testmode``, and mutants in CI
-     - closed: ``test=testmode`` passes, and CI's mutants are caught at 29 of 30 and 16 of 20
+     - closed: ``test=testmode`` passes, and S10's mutants are caught at 29 of 30 and 20 of 20
    * - DR-13
      - Position reads trail the walker by three cycles, so a write-back taken
        as the walker went idle could meet a stalled position read on a

@@ -10,11 +10,12 @@ left to the chip. What is seen at each port, cycle by cycle, is given in the
 Witham-BTS interface.
 
 Each measured figure names the run that gave it, and the runs are listed in
-the run table. The layout and the hand-off views come from the routed
-database of run T9. Run S9 took that database through the sign-off command
-with SIGNOFF PASS, with the kit's extra DRC rules left out. S9 ran in the
-block owner's checkout and not from a clean clone, so the block is not yet
-signed off.
+the run table. The hand-off views come from the routed database of run K10.
+Run S10, ``make signoff`` in a clean clone, took that database through the
+sign-off command with SIGNOFF PASS, with the kit's extra DRC rules left out,
+and accepted its views. The pin and supply figures below were read from the
+abstract of the earlier run T9, whose pin and supply sections are the same
+as K10's, byte for byte.
 
 Outline and pins
 ----------------
@@ -114,9 +115,9 @@ measured with each of them held at its net's voltage.
 
 The block's share of the static IR drop budget is 3% of the supply on each
 rail (36 mV at 1.20 V). It is measured from the block's TopMetal1 pins at the
-power of the sustained workload. In run S9 that power was 85.18 mW at the
-typical corner (about 71 mA at 1.20 V), and the block dropped 0.063% on
-``VDD`` and 0.055% on ``VSS``. Everything between your supply and those pins,
+power of the sustained workload. In run S10 that power was 87.08 mW at the
+typical corner (about 73 mA at 1.20 V), and the block dropped 0.061% on
+``VDD`` and 0.060% on ``VSS``. Everything between your supply and those pins,
 including the TopMetal2 straps and their TopVia2 cuts, is your share. The two
 drops add, so your chip budget up to the pins must leave room for the block's
 3%.
@@ -146,29 +147,28 @@ Clock latency
 
 The port budgets count from the mean clock arrival at the block's 4,166
 registers. Your chip must bring the clock to the neighbours' registers at the
-same time, on average, which is the block's mean register latency after the
-clock reaches the ``clk`` pin. The table gives that latency for each corner,
-measured on the views of run T9 from the netlist and SPEF without derates.
-``clk`` is driven at the transition that an sg13g2_buf_4 gives it, as the
-models assume. The earliest and latest sinks, registers and macros together,
-are the models' rising ``min_clock_tree_path`` and ``max_clock_tree_path``
-values.
+same time, on average, which is the block's mean register latency. The table
+gives it for each corner from the views of run K10. The mean counts from the
+input of the sg13g2_buf_4 that the standalone constraints put ahead of
+``clk``, as written in their header, and is later than the latency from the
+pin itself by that buffer's delay. ``clk`` is driven at the transition that
+an sg13g2_buf_4 gives it, as the models assume. The earliest and latest
+sinks, registers and macros together, are the models' rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` values.
 
-=======  ==========  ============  ========  ========  =================
-Corner   Transition  Mean          Earliest  Latest    Mean from the
-         at ``clk``  register      sink      sink      input of the
-         (rise)      latency                           sg13g2_buf_4
-=======  ==========  ============  ========  ========  =================
-slow     0.191 ns    1.993 ns      1.779 ns  2.362 ns  2.113 ns
-typical  0.115 ns    1.282 ns      1.138 ns  1.540 ns  1.349 ns
-fast     0.069 ns    0.850 ns      0.765 ns  1.034 ns  0.884 ns
-=======  ==========  ============  ========  ========  =================
+=======  ==========  ========  ========  ==========================
+Corner   Transition  Earliest  Latest    Mean register latency,
+         at ``clk``  sink      sink      from the sg13g2_buf_4 input
+         (rise)
+=======  ==========  ========  ========  ==========================
+slow     0.198 ns    1.970 ns  2.609 ns  2.282 ns
+typical  0.119 ns    1.273 ns  1.700 ns  1.452 ns
+fast     0.071 ns    0.845 ns  1.116 ns  0.953 ns
+=======  ==========  ========  ========  ==========================
 
-Balance to the mean, not to the midpoint of the earliest and latest sink,
-which lies 77 ps later at the slow corner and 50 ps later at the fast corner.
-The last column counts from the input of the sg13g2_buf_4 that drives
-``clk``, as the standalone constraints do, and is later by that buffer's
-delay. The models hold each latency as one number. A slower edge at ``clk``
+Balance to the mean, not to the midpoint of the earliest and latest sink.
+In K10 the balancing of the clock branches left 0.64 ns between them at the
+slow corner. The models hold each latency as one number. A slower edge at ``clk``
 than the table's lengthens every latency, which only flat timing shows.
 
 Port budgets
@@ -262,8 +262,8 @@ Scan
 ----
 
 Full scan is inserted after synthesis as eight chains, balanced within one
-flop. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In run S9 every
-one of the 4,166 flops of run T9's routed netlist was found on a chain, and
+flop. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In run S10 every
+one of the 4,166 flops of run K10's routed netlist was found on a chain, and
 the project's scan-shift simulation passed through all eight chains.
 
 =====================  ====================================================
@@ -275,7 +275,7 @@ Port                   Use
 ``scan_out[7:0]``      chain outputs
 =====================  ====================================================
 
-The chain lengths are those that run S9 found.
+The chain lengths are those that run S10 found.
 
 ==========  ==================  =================  ==========================
 Chains      Flops on each       Shift clock        Cycles to load a pattern
@@ -358,8 +358,8 @@ View                               Content
 
 Each model is written from the functional constraints with every input's
 driving cell replaced by the transition that the sg13g2_buf_4 gives at that
-input. In the views of run T9 that is 0.191 ns rising and 0.158 ns falling at
-``clk`` at the slow corner. A driving cell's delay would otherwise be counted
+input. In the views of run K10 that is 0.198 ns rising and 0.164 ns falling
+at ``clk`` at the slow corner. A driving cell's delay would otherwise be counted
 into every arc, and your own driver comes on top. The files
 ``witham_bts_CORNER.sdc`` are those constraints. The setup and hold values of
 each model include the block's 5% derates, because a chip's derates do not
@@ -408,19 +408,19 @@ Project's constraint           Standalone constraint
 
 The arrivals count from the clock edge ahead of the ``clk`` pin's driving
 cell, an sg13g2_buf_4 as on every input, and include the block's 5% derates.
-On the views of run T9 they are:
+On the views of run K10 they are:
 
-=======  =========  =========================================================================  =========  =========
-Corner   Mean       Reference register                                                         Early      Late
-=======  =========  =========================================================================  =========  =========
-slow     2.1134 ns  ``u_output_register/out_data[213]$_SDFF_PP0_``                             2.0078 ns  2.2192 ns
-typical  1.3492 ns  ``u_output_register/out_data[103]$_SDFF_PP0_``                             1.2817 ns  1.4166 ns
-fast     0.8837 ns  ``u_lane_array/g_lane_per_axis.g_axis[0].u_lane/velocity_new[8]$_DFF_P_``  0.8396 ns  0.9280 ns
-=======  =========  =========================================================================  =========  =========
+=======  =========  ===================================================================  =========  =========
+Corner   Mean       Reference register                                                   Early      Late
+=======  =========  ===================================================================  =========  =========
+slow     2.2819 ns  ``u_bin_table/next_time[0][9]$_DFFE_PP_``                            2.1678 ns  2.3960 ns
+typical  1.4516 ns  ``u_bin_table/count[153]$_DFFE_PN0P_``                               1.3790 ns  1.5242 ns
+fast     0.9534 ns  ``u_lane_array/g_lane_per_axis.g_axis[1].u_lane/s3_1b[14]$_DFF_P_``  0.9057 ns  1.0011 ns
+=======  =========  ===================================================================  =========  =========
 
-At the slow corner, for example, the packet input's 4.3 ns becomes 6.5192 ns
-under ``-max`` and its 0 ns becomes 2.0078 ns under ``-min``, and the particle
-output's 3.4 ns becomes 1.1808 ns under ``-max`` and its 0 ns -2.0078 ns under
+At the slow corner, for example, the packet input's 4.3 ns becomes 6.6960 ns
+under ``-max`` and its 0 ns becomes 2.1678 ns under ``-min``, and the particle
+output's 3.4 ns becomes 1.0040 ns under ``-max`` and its 0 ns -2.1678 ns under
 ``-min``. The shift mode's numbers come from the same session with the shift
 mode's case analysis applied, which leaves the clock tree as it is, so both
 modes have the same reference register.
@@ -429,7 +429,8 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` reads the views as you would and compares them with the
-final database. On the views of run T9 all 34 of its checks passed. It found
+final database. In run S10 all 34 of its checks passed
+(``runs/routed_views_check.txt``). It found
 all 18 views. The abstract's outline and pins equal the database's, its pins
 lie on the edges and layers given in these notes, and its obstructions
 cover Metal1 to TopMetal1 outside the pins. Every GDS shape lies under an
@@ -439,16 +440,16 @@ set of standalone constraints loaded without a warning.
 
 It times the block flat from its netlist and SPEF under both sets of
 constraints at the slow and fast corners. Every port slack of the standalone
-constraints lay within 0.24 ps of the project's, against a tolerance of 1 ps,
+constraints lay within 0.12 ps of the project's, against a tolerance of 1 ps,
 which is the difference between OpenROAD, which resolves the numbers, and
 OpenSTA, which times them. It then times a chip-level wrapper that holds the
 block as its Liberty model under the standalone func constraints, and
 compares each port slack with flat timing against a tolerance of 25 ps. The
-chip-level slacks lay within 19.7 ps of flat timing for setup at the slow
-corner and within 13.5 ps for hold at the fast corner. The difference comes
+chip-level slacks lay within 20.3 ps of flat timing for setup at the slow
+corner and within 13.9 ps for hold at the fast corner. The difference comes
 from the ``clk`` pin, which reaches its first buffer over about 0.1 pF of
 wire that the model can only hold as a lumped pin capacitance. The fast
-model's clock-to-output was at most 43% of the slow model's on every output,
+model's clock-to-output was at most 42% of the slow model's on every output,
 against a limit of 60%, which shows that each model was written with its own
 corner alone. The typical corner's SPEF and constraints were read, but its
 model and its timing were not compared.
@@ -459,19 +460,19 @@ Figures
 =============================================  ==========================================  =================
 Figure                                         Value                                       Run
 =============================================  ==========================================  =================
-outline, width by height                       2,494.80 by 1,247.40 um                     S9
-standard cells                                 34,832 synthesized, 33,290 of them logic    F6
-worst setup slack, slow                        +0.168 ns                                   S9
-worst hold slack, every mode and corner        +0.016 ns                                   S9
-power in the sustained workload                85.18 mW at the typical corner              S9
-static IR drop, ``VDD`` and ``VSS``            0.063% and 0.055%, ideal supplies at the    S9
+outline, width by height                       2,494.80 by 1,247.40 um                     S10
+standard cells                                 34,832 synthesized, 33,290 of them logic    S10
+worst setup slack, slow                        +0.096 ns                                   S10
+worst hold slack, every mode and corner        +0.025 ns                                   S10
+power in the sustained workload                87.08 mW at the typical corner              S10
+static IR drop, ``VDD`` and ``VSS``            0.061% and 0.060%, ideal supplies at the    S10
                                                TopMetal1 pins
-mean register latency from ``clk``             1.993 ns (slow), 1.282 ns (typical),        views of T9
-                                               0.850 ns (fast)
-scan chain length                              6 chains of 521 flops and 2 of 520          S9
-DRC, the kit's main rules                      0 markers in 590 rules                      S9
-LVS                                            clean                                       S9
-chip-level port slack against flat timing      within 19.7 ps (setup, slow) and 13.5 ps    views of T9
+mean register latency, from the buf_4 input    2.282 ns (slow), 1.452 ns (typical),        views of K10
+                                               0.953 ns (fast)
+scan chain length                              6 chains of 521 flops and 2 of 520          S10
+DRC, the kit's main rules                      0 markers in 590 rules                      S10
+LVS                                            clean                                       S10
+chip-level port slack against flat timing      within 20.3 ps (setup, slow) and 13.9 ps    S10
                                                (hold, fast)
 =============================================  ==========================================  =================
 
@@ -489,13 +490,15 @@ outline it is the only layer on which you can route, apart from the strips
 along the north and south edges. Your TopMetal2 straps also carry the block's
 supply (section Layers and supply).
 
-The kit's extra DRC rules were not run on this layout. Run S9 checked only
+The kit's extra DRC rules were not run on this layout. Run S10 checked only
 the kit's main rules and found no marker. The sign-off configuration leaves
 the extra rules out, as a release run does above 10,000 cells, because their
 parts run on one core each and take hours on this die. They were run once on
 the layout of run S5, which still had abutted macros. Every part but
 latch-up ended without a marker, and the latch-up part (LU.c and LU.c1) had
-not ended after 180 minutes. A run of them on an earlier layout of the block
-is still going. Until a run on this layout ends without a marker, the block
+not ended after 180 minutes. They were run again on the layout of run T9,
+which differs from this one in its clock tree and repair cells. The main
+rules and every part but latch-up ended without a marker, and the latch-up
+part had not ended after 4 h 43 min and was stopped. Until a run on this layout ends without a marker, the block
 is not known to be clean under those rules, and your chip's run of them must
 cover the block's area as well.

@@ -9,39 +9,48 @@ from east to west through exactly two register stages. The block is one flat
 hard macro, `witham_bts`, in IHP SG13G2, for 117.5 MHz (8.51 ns) at the slow
 corner.
 
-![Routed design](runs/layout_routed.png)
+![Routed design](runs/layout_small.png)
 
 ## Targets and results
 
-The RTL is frozen at commit `e158450` (doc/specification.rst, RTL freeze).
-The routed figures come from run S9, `make signoff` (the routed checks and
-the whole sign-off run) on the database of run T9, which this checkout built
-from synthesis on with the flow of commit 257694b. Run names refer to
-`runs/runs.rst`.
+The design is signed off. Run S10 was `make signoff` in a clean clone with
+an empty build folder, and gave SIGNOFF PASS with every own check on the
+routed design and its views passing. The clone was made at commit
+`f648326` and built every stage from synthesis to the second repair round
+there; it then took commit `2acde98`, whose changes left those stages'
+inputs unchanged, so `make signoff` built only the useful-skew stage, the
+final database, the views and the checks. The figures below come from S10
+at commit `2acde98` unless the row names another run, and the release run
+L10 (`signoff run --release`) read the same database. Run names refer to
+`runs/runs.rst`, and the record is `runs/clean_closure.rst`. The RTL is
+frozen at commit `e158450`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | +0.168 ns | S9 |
-| Hold at every corner and mode, sign-off | 0 ns | +0.016 ns, worst of both modes and three corners | S9 |
-| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S9 |
-| Port skew and clock slew | sign-off's clocks check | port skew 0.308 ns (at most 0.5), clock slew 94 ps (at most 150) | S9 |
-| DRC, the kit's main rules | no marker | 0 markers, 590 rules; extra rules and density not run | S9 |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults | S9 |
-| `out_ready` to the macro enables, slow | 0 ns | +0.768 ns | S9, `runs/routed_measurements.txt` |
-| `out_ready` to the clock-gate enables, slow | 0 ns | +0.516 ns | S9, `runs/routed_measurements.txt` |
-| Return bus register stages | exactly two | 2 on all 193 bits | S9, `runs/routed_measurements.txt` |
-| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | F6 |
-| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die, 53.15% | S9, `runs/routed_floorplan_check.txt` |
-| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S9 |
+| Setup at the slow corner, sign-off | 0 ns at 8.51 ns | +0.096 ns (`scan_en` to a lane clock gate) | S10 |
+| Hold at every corner and mode, sign-off | 0 ns | +0.025 ns, worst of both modes and three corners | S10 |
+| Slew, capacitance and fanout | Liberty, SDC, fanout 8 | met (electrical passes) | S10 |
+| Port skew and clock slew | sign-off's clocks check | port skew 0.427 ns (at most 0.5), clock slew 71 ps (at most 150) | S10 |
+| DRC, the kit's main rules | no marker | 0 markers, 590 rules; extra rules and density not run | S10 |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults | S10 |
+| `out_ready` to the macro enables, slow | 0 ns | +0.225 ns | S10, `runs/routed_measurements.txt` |
+| `out_ready` to the clock-gate enables, slow | 0 ns | +0.121 ns | S10, `runs/routed_measurements.txt` |
+| Return bus register stages | exactly two | 2 on all 193 bits | S10, `runs/routed_measurements.txt` |
+| Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | S10 |
+| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die (3,112,014 um2), 53.15% | S10, `runs/routed_floorplan_check.txt` |
+| Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S10 |
 | Channel density after repair, placed | at most 60% | 46.4% (A), 46.1% (B) | F6 |
-| Hold cells | reported | 1,185 cells, 19,349 um2 | S9 |
-| j-particle throughput | at most 1000 cycles per kparticle | 1000 | bench `test=workload` |
-| Write-back throughput | at most 4000 cycles per kparticle | 4000 | bench `test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | CI selection, commit `4b03c2e` |
-| Line and branch coverage | sign-off's bars | 98.9% and 97.2% | CI, commit `25973db` |
-| Power, sustained workload | reported | 85.18 mW at the typical corner, `test=workload` | S9 |
-| Static IR drop | 3% per rail | 0.063% (VDD), 0.055% (VSS), ideal supplies at the TopMetal1 pins | S9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S9 |
+| Hold cells | reported | 1,091 cells, 17,814 um2 (S9: 1,185 and 19,349) | S10 |
+| j-particle throughput | at most 1000 cycles per kparticle | 1000 | S10, bench `test=workload` |
+| Write-back throughput | at most 4000 cycles per kparticle | 4000 | S10, bench `test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | S10 |
+| Line and branch coverage | sign-off's bars | 98.9% and 97.2% | S10 |
+| Power, sustained workload | reported | 87.08 mW at the typical corner, `test=workload` | S10 |
+| Static IR drop | 3% per rail | 0.061% (VDD), 0.060% (VSS), ideal supplies at the TopMetal1 pins | S10 |
+| Hand-off views | accepted by `make check-views` | 34 of 34 checks, chip-level slack within 20.3 ps (setup) and 13.9 ps (hold) of flat timing | S10, `runs/routed_views_check.txt` |
+| Repeatable build | identical databases | two clean clones: every database and the routed DEF identical, the GDS geometry identical | T10, B10, `runs/clean_closure.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S10 |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the record compared within its bars | L10 |
 
 ## RTL freeze
 
@@ -62,60 +71,62 @@ test, written in its commit message. The outline follows from it:
 
 The floorplan step computes these from the synthesized netlist
 (`flow/floorplan.tcl`), and the specification's RTL freeze section gives the
-derivation.
+derivation. The locked limits hold the die area to 3,111,900 to
+3,112,100 um2.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration and review documents; the
-RTL, frozen at `e158450`; the reference model and bench, with coverage in CI;
-the flow from synthesis to GDS with two routed repair stages; the hand-off
-views (`make views`); the scan-shift simulation of the eight chains, the
+RTL, frozen at `e158450`; the reference model and bench, with coverage and
+mutants in CI, and the project's own memory models; the flow from synthesis
+to GDS with two routed repair stages and a useful-skew stage; the hand-off
+views with standalone constraints (`make views`) and their acceptance check
+(`make check-views`); the scan-shift simulation of the eight chains, the
 floorplan check and the four-state check, run in CI on the placed design and
 by `make signoff` on the routed one; the routed measurements in
-`runs/routed_measurements.txt`. `make signoff` in run S9 gave SIGNOFF PASS
-on the routed database of run T9, with the kit's extra DRC rules left out
-(below), and its routed checks all passed.
+`runs/routed_measurements.txt`. `make signoff` from a clean clone (S10)
+gave SIGNOFF PASS, with the kit's extra DRC rules left out (below).
 
 Open, and what was not checked:
 
-- The whole sign-off runs leave out the kit's extra DRC rule set
-  (`decks.extra_rules = false` in `signoff/witham_bts.toml`), as a release run
-  does above 10,000 cells, because its parts run on one core each and take
-  hours on this die. They were run once, with `--only drc`, on the
-  layout of S5, which still had abutted macros: the parts other than
-  latch-up ended with no marker, the largest after 2 h 10 min, and the
-  latch-up part (LU.c and LU.c1) had not ended at the command's limit of
-  180 minutes. They were not run on T9's layout.
+- Setup at the slow corner passes by 0.096 ns, short of the 0.20 ns that a
+  full detailed reroute has moved single paths by. The worst paths are the
+  port budgets of `scan_en` and `out_ready` into the lane clock gates, whose
+  clock arrives about 0.9 ns before their registers'. Balancing the clock
+  branches after the tree narrowed their spread on placement estimates
+  (0.48 to 0.26 ns) but not once routed (0.64 ns over registers and macros
+  at slow, against 0.58 ns in S9). The flow's own slack (+0.165 ns) read
+  70 ps better than sign-off's, and the difference lies on the port paths;
+  its cause was not traced.
+- The final adds and the output register are not placed from the data flow;
+  the useful-skew stage takes the output register's clock later instead.
+- The kit's extra DRC rule set is left out of the whole sign-off runs
+  (`decks.extra_rules = false`), as a release run leaves it out above
+  10,000 cells, and it was not run on S10's layout. A run with `--only drc`
+  on T9's layout, with patience for ten hours, is described in
+  `runs/clean_closure.rst`: the main rules and five of the six extra parts
+  ended with no marker, and the latch-up part (LU.c and LU.c1) had not ended
+  after 4 h 43 min and was stopped. The latch-up rules are not checked.
 - The kit's density rules were not run, and the block has no metal fill.
-- Setup at the slow corner passes by 0.168 ns, worst on one endpoint from
-  lane y's position capture through its final add to `out_data[127]` of the
-  output register, whose gated clock arrives 0.48 ns before the launch
-  register's. A full detailed reroute moved that path by up to 0.2 ns, so any
-  later edit of the routed database needs the sign-off run again. The flow's
-  own slack read 14 to 15 ps better than sign-off's in S6 and S8.
-- S9 ran in this checkout, in which every stage was rebuilt from synthesis
-  with the committed flow. No `make signoff` from a clean clone has yet given
-  SIGNOFF PASS, which is what signed off means here, so the design is not
-  yet signed off. An earlier clean clone matched this checkout's synthesis
-  and floorplan byte for byte and placed one cell differently
-  (`runs/routed_closure.rst`).
-- Four control mutants of the CI selection survive, and one of them is
-  equivalent. The lane's `s1_low_2a[2]` stuck at 1 can never change a result,
-  because no other addend of `s2_sum` has a bit below bit 8, so forcing bit 2
-  sets only bit 2 of the sum, which is below the 15 bits that are dropped.
-  The coefficient read enables held high and the decoder's wait for a pending
-  old-tail write are visible only at the memory pins. A bench monitor on the
-  macros caught all three, but the sign-off command's design check rejects a
-  bench that reaches inside the design, so it was taken out.
-- The typical-corner model has no sign-off behind it and is an estimate, and
-  no chip-level timing has been run with any of the models.
+- S10's clone took a later commit before `make signoff`, as above, so it is
+  not a build of one commit from an empty folder. The second clone (B10), built the
+  same way, matched it byte for byte in every database and the routed DEF.
+- Mutant 19 survives and is equivalent: the lane's `s1_low_2a[2]` stuck at
+  1 can never change a result, because no other addend of `s2_sum` has a
+  bit below bit 8, so forcing bit 2 sets only bit 2 of the sum, which is
+  below the 15 bits that are dropped. Mutants 91 and 108 are caught by the
+  single-port memory model's write-through flag, which holds the block to
+  its own interface rule; the macro's datasheet allows write-through.
+- The typical-corner model has no sign-off behind it and is an estimate. The
+  chip-level timing of `make check-views` uses only the block's own wrapper,
+  not a chip.
 
 ## Using it
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout, and the IHP
 SG13G2 kit in `$PDK_ROOT` with OpenROAD-flow-scripts' platform files in
-`$FLOW_HOME`.
+`$FLOW_HOME`. `make pictures` also needs ImageMagick.
 
 The test command, which CI runs:
 
@@ -125,16 +136,21 @@ It runs `signoff run signoff/witham_bts.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 checks (`make place`), `signoff run --early` on the placed database, and the
 project's own checks (`check-floorplan`, `check-four-state`,
-`check-four-state-rtl`, `check-selftest`, and the scan-shift simulation on the
-placed netlist with its negative tests). A clean clone with an empty HOME ran
-`.ci/run` in 31 min 13 s on a loaded machine (commit `3be4fd8`).
+`check-four-state-rtl`, `check-selftest`, the scan-shift simulation on the
+placed netlist with its negative tests, and the memory models' negative test
+`check-memory-model-selftest`). A clean clone with an empty HOME ran
+`.ci/run` in 41 min 12 s on a loaded machine (commit `2acde98`).
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
-views in `build/witham_bts/views`), `make signoff` (the flow, the
-own checks on the routed design, which write `runs/routed_*.txt`, and the
-whole sign-off run, recorded in `runs/signoff.csv`), `make bench` (the bench alone), `make bench-lanes2` (the
-bench on a copy of the RTL with two lanes), `make check-collision-selftest`
-(the collision assertion seen to fail). Make `build/` a link to a scratch
+views and standalone constraints in `build/witham_bts/views`), `make
+check-views` (the views' acceptance check, into
+`runs/routed_views_check.txt`), `make signoff` (the flow, the views, the own
+checks on the routed design and its views, which write `runs/routed_*.txt`,
+and the whole sign-off run, recorded in `runs/signoff.csv`), `make pictures`
+(the README's layout pictures from the final GDS, resized with ImageMagick's
+`convert`), `make bench` (the bench alone), `make bench-lanes2` (the bench on
+a copy of the RTL with two lanes), `make check-collision-selftest` (the
+collision assertion seen to fail). Make `build/` a link to a scratch
 folder; every stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
@@ -146,6 +162,6 @@ folder; every stage is redone when the content of its inputs changes.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow library and its make rules |
 | `scripts/`, `tests/cases/` | own checks and their negative tests |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, run records and pictures |
