@@ -6,12 +6,16 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
+include eco/layout.mk
+include eco/views.mk
 
 .PHONY: test bench function early signoff
 
-# Continuous integration: function, placement, constraints, floorplan, own checks
+# Continuous integration: function, placement, constraints, floorplan, own
+# checks, and the bench of release 1.1
 test: function place early check-floorplan check-four-state check-four-state-rtl check-selftest \
-  check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest
+  check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest bench-level-mask
 
 # Bench only, for quick work on the RTL
 bench:
@@ -25,14 +29,19 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Full build, the hand-off views, the own checks on the routed design and its
-# views, and the whole sign-off run, recorded in runs/signoff.csv. Every part
-# runs, and any failing fails.
+# Full build of release 1.0, its hand-off views, the own checks on its routed
+# design and views, and its whole sign-off run; then the same for release 1.1,
+# the ECO on 1.0's final database. Both runs are recorded in runs/signoff.csv.
+# Every part runs, and any failing fails.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory level-mask || status=1; \
+	$(MAKE) --no-print-directory views-level-mask || status=1; \
+	$(MAKE) --no-print-directory routed-checks-level-mask || status=1; \
+	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/level_mask || status=1; \
 	exit $$status
 
 # Own checks on the final database, netlist and views, each run even when one

@@ -188,6 +188,12 @@ loaded into the output register, so every error is reported in exactly one
 reply. No error can be counted between the load and the transfer of a reply,
 because no packet is taken from the input buffer in that time.
 
+From release 1.1, reply bits 79:64 carry the occupied-level mask. Bit 64 + L
+is 1 when level L holds at least one particle after the answered packet has
+been executed. A level that the answered ``STEP`` detached reads zero in the
+step's closing reply, because a detached level's count becomes zero once its
+list has been walked.
+
 Registers seen at the ports
 ---------------------------
 
@@ -210,7 +216,8 @@ framing count          8, stops    0            reply bits 55:48                
 write-back error flag  1           0            reply bit 56                       refused particle, cleared at each reply
 framing error flag     1           0            reply bit 57                       framing error, cleared at each reply
 level L head, tail,    9, 9,       empty        order and number of i-particles,   accepted particle, executed ``STEP``,
-count, next time       10, 16                   T chosen by ``STEP``               walk, ``CLEAR``
+count, next time       10, 16                   T chosen by ``STEP``, reply bit    walk, ``CLEAR``
+                                                64 + L (release 1.1)
 link entry p           32          zero         j-particles, dt, acceptance        accepted particle, clearing sweep
 coefficient and        64 each     kept         predicted values                   accepted particle
 position words of p

@@ -107,6 +107,8 @@ A status reply has zero in every bit that this table does not name:
 =========  ================================================================
 Bits       Field
 =========  ================================================================
+79:64      occupied-level mask (release 1.1): bit 64 + L is 1 when level L
+           holds at least one particle
 57         framing error flag: a framing error since the last reply
 56         write-back error flag: a refused particle since the last reply
 55:48      framing errors since the last reply, saturating at 255
@@ -122,6 +124,13 @@ Bits       Field
 The counts and flags are those after the answered packet has been executed.
 Both error counts and both flags are cleared when the reply is loaded into the
 output register, so every error is reported in exactly one reply.
+
+The occupied-level mask is taken from the count of each level after the
+answered packet has been executed. A level that the answered ``STEP``
+detached reads zero in the step's closing reply, because its count becomes
+zero once its list has been walked. Because the bin table clears the count
+register of a detached level only after the closing reply has been
+transferred, the mask leaves out the levels that the ``STEP`` detached.
 
 Memories
 --------

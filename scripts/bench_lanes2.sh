@@ -3,13 +3,14 @@
 set -euo pipefail
 
 out=${LANES2_DIR:-build/bench_lanes2}
+design=${LANES2_DESIGN:-design.json}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rm -rf "$out"
 mkdir -p "$out/rtl"
 
 # Copy the RTL with the other lane count as its default
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 for file in $files; do
   cp "$file" "$out/rtl/"
 done
@@ -20,19 +21,20 @@ if ! grep -q '^  parameter int LANES = 2$' "$out/rtl/witham_bts.sv"; then
 fi
 
 # Build the bench as the sign-off command does
-echo "bench-lanes2: building in $out"
+echo "bench-lanes2: building $design in $out"
 copies=$(for file in $files; do echo "$out/rtl/$(basename "$file")"; done)
+benches=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module witham_bts_tb --Mdir "$out/obj" -o simv \
   $copies \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  tb/bts_model.sv tb/witham_bts_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+  $benches > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 # Run every run of the bench and keep its last line
 failed=0
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 while read -r run; do
   [ -n "$run" ] || continue
   last=$("$out/obj/simv" $run +period_ns=8.51 2>&1 | tee "$out/run.log" | grep -v '^- ' | tail -n 1 || true)
