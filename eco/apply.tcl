@@ -356,7 +356,7 @@ close $channel
 
 # Route only the changed nets. The clock nets' non-default spacing is taken
 # off first: read back from the database, their Metal1 pin access breaks it
-# against the rails in 148 places that the router then cannot mend (run E2),
+# against the rails in 148 places that the router then cannot mend (run M2),
 # and the kit's own rules, which sign-off checks, are met there.
 global_route -end_incremental
 foreach net $changed_nets {

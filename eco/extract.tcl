@@ -11,7 +11,7 @@ file mkdir $report_dir
 
 # Extract in a session of its own, because extraction drops the router's
 # patches from the database in memory (81,260 patch shapes to 815 on 1.0's
-# final database, run E5), and the stage that reads these files writes it
+# final database, run M5), and the stage that reads these files writes it
 load_stage $eco_dir/$stage.odb {slow fast}
 extract_signoff_corners $eco_dir/${stage}_parasitics
 read_port_budgets

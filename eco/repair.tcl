@@ -123,9 +123,11 @@ foreach net [$block getNets] {
 }
 puts "repair: $buffers fanout buffers added"
 
-# Size up the new cells that drive a net past the flow's slew limit, one
-# drive strength a pass. In the first patched layout the AND-OR gates of the
-# mask drove 300 um to the output register at up to 1.07 ns.
+# Size up the new cells that drive a net past 80% of the flow's slew limit,
+# one drive strength a pass, since the reroute that follows can lengthen their
+# wires. In the first patched layout the AND-OR gates of the mask drove
+# 300 um to the output register at up to 1.07 ns, and two of them sized from
+# 0.99 ns alone came back from the reroute at 1.04 ns (run M4).
 set db [ord::get_db]
 for {set pass 1} {$pass <= 2} {incr pass} {
   set sized 0
@@ -141,7 +143,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
       }
     }
-    if {$worst <= $flow_max_transition} continue
+    if {$worst <= 0.8 * $flow_max_transition} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_(\d+)$} $master -> function drive]} continue
     set bigger ""
