@@ -454,6 +454,26 @@ against a limit of 60%, which shows that each model was written with its own
 corner alone. The typical corner's SPEF and constraints were read, but its
 model and its timing were not compared.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the occupied-level mask to bits 79:64 of every status
+reply, as the Witham-BTS specification and interface give it. It is an ECO
+on release 1.0's final routed database, so the outline, the pins and their
+order, the clock tree and every cell of 1.0 stay where they were. Keep
+1.0's abstract in your floorplan: the LEF of 1.1 compared equal to it in every
+statement (815 pins, 913 port shapes, 1,099 obstructions, run M6,
+``runs/level_mask_abstract_check.txt``).
+
+``make views-level-mask`` writes the 1.1 views into
+``build/witham_bts_eco/views`` in the same way and with the same names as
+1.0's. Use them in place of 1.0's other views, because the GDS, netlist,
+SPEF and Liberty models hold the 181 cells that the ECO added. The views check
+passed all 34 of its checks on them (``runs/level_mask_views_check.txt``).
+The ECO changes no path among the block's worst: run N6 signed it off with
+setup +0.095 ns and hold +0.024 ns, against +0.096 and +0.025 ns in S10,
+and the figures below are otherwise those of 1.0.
+
 Figures
 -------
 

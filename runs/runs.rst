@@ -44,6 +44,11 @@ X10    T10, rebalanced after route  touch    stopped     n/a       n/a       n/a
 K10    T10 after ``5_skew``         skew     +0.165      0.000     +0.040    n/a          0 router  530,999     clean
 S10    K10 under ``make signoff``   signoff  +0.096      0.000     +0.025    n/a          0 main    530,999     clean
 L10    K10 under ``--release``      signoff  +0.096      0.000     +0.025    n/a          0 main    530,999     clean
+M3     1.1 patch, first layout      eco      n/a         n/a       n/a       n/a          0 router  n/a         level mask
+M4     1.1 patch, ``ddfb425``       eco      +0.096      0.000     +0.024    n/a          0 router  n/a         level mask
+N4     M4 under ``signoff``         signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         level mask
+M6     1.1 patch, ``make``          eco      +0.096      0.000     +0.024    n/a          0 router  n/a         level mask
+N6     M6 under ``signoff``         signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         level mask
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -72,3 +77,12 @@ K10 is T10 after the useful-skew stage, and S10, ``make signoff`` on it in
 the same clone, gave SIGNOFF PASS with every own check passing. L10 is
 ``signoff run --release`` on K10. All of them are recorded in
 ``runs/clean_closure.rst``.
+
+M3 to N6 are the ECO of release 1.1 on S10's final database, recorded in
+``runs/level_mask_eco.rst``; their flow figures come from the ECO's own
+extraction, which scales capacitance as sign-off does, and the area column
+does not apply, because the ECO keeps 1.0's synthesis but for four modules.
+N4 failed only its record check, and N6 gave SIGNOFF PASS. The trace of
+the flow's optimistic port slack on S10's database is recorded in
+``runs/flow_signoff_gap.rst``.
+

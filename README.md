@@ -7,13 +7,21 @@ active particles and then every particle, predicted to that time, to the force
 pipelines on its east side. It also carries their 193-bit result return bus
 from east to west through exactly two register stages. The block is one flat
 hard macro, `witham_bts`, in IHP SG13G2, for 117.5 MHz (8.51 ns) at the slow
-corner.
+corner. Release 1.1 adds the occupied-level mask to every status reply, as an
+ECO on release 1.0's signed-off layout that keeps its outline, pins and
+abstract.
 
 ![Routed design](runs/layout_small.png)
 
 ## Targets and results
 
-The design is signed off. Run S10 was `make signoff` in a clean clone with
+Both releases are signed off. Release 1.0 is the design of commit `aacd7a7`,
+and release 1.1 is the ECO below, whose figures come from runs M6 and N6
+at commit `a5b7202`.
+
+### Release 1.0
+
+Release 1.0 is signed off. Run S10 was `make signoff` in a clean clone with
 an empty build folder, and gave SIGNOFF PASS with every own check on the
 routed design and its views passing. The clone was made at commit
 `f648326` and built every stage from synthesis to the second repair round
@@ -52,6 +60,43 @@ frozen at commit `e158450`.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S10 |
 | Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the record compared within its bars | L10 |
 
+### Release 1.1
+
+Release 1.1 puts the occupied-level mask into bits 79:64 of every status
+reply: bit 64 + L is 1 when level L holds a particle after the answered
+packet, and a level that the answered `STEP` detached reads zero. 1.0's RTL,
+bench, constraints and flow are unchanged, so make still rebuilds 1.0's
+database from them. The RTL and bench changes
+are the patch `eco/level_mask.patch`, which make applies to a copy in
+`build/eco/source`. The ECO stages (`eco/layout.mk`) start from 1.0's final
+database, copy the changed registers' input cones from the patched netlist,
+place the new cells in free sites with every 1.0 cell locked, route only the
+nets whose pins changed, repair fanout and slew on sign-off's parasitics,
+and put the filler cells back. `signoff/witham_bts_level_mask.toml` signs the
+result off with the locked limits, a `[frozen]` table against 1.0's final
+database and the ECO's own goals. The record is `runs/level_mask_eco.rst`.
+
+In this checkout 1.0's database is S10's, copied from its clean clone. Run
+M6 was `make level-mask` on it, and run N6 was the ECO's whole sign-off run
+on M6, recorded in `runs/signoff.csv`.
+
+| Target | Bound | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | N6 |
+| Setup at the slow corner | at least 0, and at most 10 ps below 1.0's +0.096 ns | +0.095 ns, on 1.0's worst path (`scan_en` to a lane clock gate) | N6 |
+| Hold at every corner and mode | at least 0, and at most 5 ps below 1.0's +0.025 ns | +0.024 ns | N6 |
+| Paths into `out_data[79:64]` before repair | reported | setup at least +3.11 ns (slow), hold at least +0.42 ns (fast) | M6 |
+| Cells added | 181 expected, at most 250 | 181: 117 copied, 64 fanout buffers | N6 |
+| Cells of 1.0 moved | 0 | 0; the 16 AND gates that the mask replaces are removed and listed | N6 |
+| Pins, pin order, outline, clock tree | unchanged from 1.0 | unchanged (frozen check) | N6 |
+| LEF abstract | equal to 1.0's | equal: 815 pins, 913 port shapes, 1,099 obstructions | M6, `runs/level_mask_abstract_check.txt` |
+| Hand-off views | accepted by the views check | 34 of 34 checks | M6, `runs/level_mask_views_check.txt` |
+| DRC (main rules) and LVS | no marker, clean | 0 markers, clean | N6 |
+| Equivalence and RTL | proved | equiv and rtl pass | N6 |
+| Mutants and coverage on the patched copy | sign-off's bars | 30 of 30 and 20 of 20; 98.9% lines, 97.2% branches | N6 |
+| Own routed checks | pass | all 9 pass | M6 |
+| Power and IR drop | reported | 87.09 mW, 0.061% | N6 |
+
 ## RTL freeze
 
 The RTL is frozen at commit `e158450`, the last commit that changed `rtl/`.
@@ -86,6 +131,9 @@ floorplan check and the four-state check, run in CI on the placed design and
 by `make signoff` on the routed one; the routed measurements in
 `runs/routed_measurements.txt`. `make signoff` from a clean clone (S10)
 gave SIGNOFF PASS, with the kit's extra DRC rules left out (below).
+Release 1.1: the patch, its bench in CI, the ECO stages, the 1.1 views with
+the comparison of their abstract against 1.0's, and the ECO's sign-off
+(N6, SIGNOFF PASS) with all nine of its own routed checks passing.
 
 Open, and what was not checked:
 
@@ -95,9 +143,20 @@ Open, and what was not checked:
   clock arrives about 0.9 ns before their registers'. Balancing the clock
   branches after the tree narrowed their spread on placement estimates
   (0.48 to 0.26 ns) but not once routed (0.64 ns over registers and macros
-  at slow, against 0.58 ns in S9). The flow's own slack (+0.165 ns) read
-  70 ps better than sign-off's, and the difference lies on the port paths;
-  its cause was not traced.
+  at slow, against 0.58 ns in S9).
+- 1.0's flow reads the port paths about 0.11 ns better than sign-off does.
+  The cause is traced in `runs/flow_signoff_gap.rst`: the constraints pick
+  the port budgets' reference register at the mean clock arrival when they
+  are read, and every stage reads them before extraction, where on S10's
+  database that register's clock was 0.11 ns early; sign-off also scales
+  only capacitance. The ECO stages time as sign-off does
+  (`eco/signoff_timing.tcl`, within 0.3 ps of sign-off on S10). 1.0's flow is
+  left as it is, because every stage of 1.0 hashes it, and its fix waits for
+  a new layout of the block.
+- `make signoff` builds 1.0 and then 1.1 from a clean checkout, but it was
+  not run end to end in this round: M6 and N6 ran on S10's database copied
+  from its clean clone, after `make level-mask`.
+- The 1.1 layout, like 1.0's, was checked with the kit's main DRC rules only.
 - The final adds and the output register are not placed from the data flow;
   the useful-skew stage takes the output register's clock later instead.
 - The kit's extra DRC rule set is left out of the whole sign-off runs
@@ -138,8 +197,12 @@ checks (`make place`), `signoff run --early` on the placed database, and the
 project's own checks (`check-floorplan`, `check-four-state`,
 `check-four-state-rtl`, `check-selftest`, the scan-shift simulation on the
 placed netlist with its negative tests, and the memory models' negative test
-`check-memory-model-selftest`). A clean clone with an empty HOME ran
-`.ci/run` in 41 min 12 s on a loaded machine (commit `2acde98`).
+`check-memory-model-selftest`), and the bench of release 1.1 on the patched
+copy (`make bench-level-mask`, `--only lock,design,bench` on the ECO's
+configuration). A clean clone with an empty HOME ran `.ci/run` in 48 min
+16 s on a loaded machine at commit `ddfb425` (1.0: 41 min 12 s at
+`2acde98`). The 1.1 bench adds about 12 minutes, most of it Verilator's
+compile, against an aim of 20 minutes for the whole of CI.
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
 views and standalone constraints in `build/witham_bts/views`), `make
@@ -150,8 +213,14 @@ and the whole sign-off run, recorded in `runs/signoff.csv`), `make pictures`
 (the README's layout pictures from the final GDS, resized with ImageMagick's
 `convert`), `make bench` (the bench alone), `make bench-lanes2` (the bench on
 a copy of the RTL with two lanes), `make check-collision-selftest` (the
-collision assertion seen to fail). Make `build/` a link to a scratch
-folder; every stage is redone when the content of its inputs changes.
+collision assertion seen to fail). For release 1.1: `make eco-source` (the
+patched copy), `make level-mask` (the ECO to GDS in `build/witham_bts_eco`),
+`make views-level-mask` (its views), `make routed-checks-level-mask` (its own
+routed checks, into `runs/level_mask_*.txt`), `make function-level-mask`
+(coverage and mutants on the patched copy) and `make bench-lanes2-level-mask`.
+`make signoff` also builds and signs off release 1.1 after 1.0. Make
+`build/` a link to a scratch folder; every stage is redone when the content
+of its inputs changes.
 
 ## Layout of the repository
 
@@ -161,6 +230,7 @@ folder; every stage is redone when the content of its inputs changes.
 | `tb/` | reference model and testbench |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow library and its make rules |
+| `eco/` | release 1.1: the patch, the ECO stages and their make rules |
 | `scripts/`, `tests/cases/` | own checks and their negative tests |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, review table |
