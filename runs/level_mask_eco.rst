@@ -156,6 +156,12 @@ LEF, equal in 815 pins, 913 port shapes and 1,099 obstructions
 (``runs/level_mask_abstract_check.txt``), and the negative tests of the
 abstract comparison, the sign-off timing procedures and the mask.
 
+R6 ran ``make level-mask`` again from the same checkout into a second
+build folder. Its patched netlist, every ECO database, the final DEF and the
+netlist were byte-identical to M6's; the two GDS files differed in 2,070
+bytes of the same size, as 1.0's did in runs T10 and B10, where they were
+the structures' dates.
+
 What was not run or not met
 ---------------------------
 

@@ -49,6 +49,7 @@ M4     1.1 patch, ``ddfb425``       eco      +0.096      0.000     +0.024    n/a
 N4     M4 under ``signoff``         signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         level mask
 M6     1.1 patch, ``make``          eco      +0.096      0.000     +0.024    n/a          0 router  n/a         level mask
 N6     M6 under ``signoff``         signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         level mask
+R6     M6 built again               eco      +0.096      0.000     +0.024    n/a          0 router  n/a         level mask
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -82,7 +83,8 @@ M3 to N6 are the ECO of release 1.1 on S10's final database, recorded in
 ``runs/level_mask_eco.rst``; their flow figures come from the ECO's own
 extraction, which scales capacitance as sign-off does, and the area column
 does not apply, because the ECO keeps 1.0's synthesis but for four modules.
-N4 failed only its record check, and N6 gave SIGNOFF PASS. The trace of
+N4 failed only its record check, and N6 gave SIGNOFF PASS. R6 built the
+ECO again into a second folder, with every database identical to M6's. The trace of
 the flow's optimistic port slack on S10's database is recorded in
 ``runs/flow_signoff_gap.rst``.
 

@@ -96,6 +96,7 @@ on M6, recorded in `runs/signoff.csv`.
 | Mutants and coverage on the patched copy | sign-off's bars | 30 of 30 and 20 of 20; 98.9% lines, 97.2% branches | N6 |
 | Own routed checks | pass | all 9 pass | M6 |
 | Power and IR drop | reported | 87.09 mW, 0.061% | N6 |
+| Repeatable ECO | identical databases | a second build (R6): every ECO database, the DEF and the netlist identical to M6's | R6 |
 
 ## RTL freeze
 
@@ -199,9 +200,9 @@ project's own checks (`check-floorplan`, `check-four-state`,
 placed netlist with its negative tests, and the memory models' negative test
 `check-memory-model-selftest`), and the bench of release 1.1 on the patched
 copy (`make bench-level-mask`, `--only lock,design,bench` on the ECO's
-configuration). A clean clone with an empty HOME ran `.ci/run` in 48 min
-16 s on a loaded machine at commit `ddfb425` (1.0: 41 min 12 s at
-`2acde98`). The 1.1 bench adds about 12 minutes, most of it Verilator's
+configuration). A clean clone with an empty HOME ran `.ci/run` in 47 min
+9 s on a loaded machine at commit `17f7308`, and in 48 min 16 s at
+`ddfb425` (1.0: 41 min 12 s at `2acde98`). The 1.1 bench adds about 12 minutes, most of it Verilator's
 compile, against an aim of 20 minutes for the whole of CI.
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
