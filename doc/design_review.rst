@@ -207,6 +207,112 @@ bench and mutants of the sign-off command and the own routed checks
      - ``test=lists``
      - closed: ``test=lists`` passes
 
+Release 1.1
+-----------
+
+Release 1.1 adds the occupied-level mask to bits 79:64 of every status reply,
+as an ECO on 1.0's final routed database (``runs/level_mask_eco.rst``). Its
+cases were worked through in the same way, against the patch, the ECO stages
+and the release's rules. The statuses below come from run M6, ``make
+level-mask`` on S10's database, and run N6, the sign-off of M6, at commit
+``a5b7202``. The release runs from one clean clone are recorded in
+``runs/runs.rst`` and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - ECO-1
+     - A ``STEP`` reply is formed while the bin table's count registers of
+       the levels that the step detaches still hold their counts, because
+       the bin table clears them only after the closing reply has been
+       transferred. A mask taken from the counts alone would report those
+       levels as occupied.
+     - high
+     - The mask of level L is ``count[L] != 0`` and not (``step_walk`` and
+       ``detach_mask[L]``), so a detached level is masked from the start of
+       the step.
+     - the bench's model checks the mask in every reply, with ``STEP``
+       cases in all 12 runs; ``tests/cases/level_mask_detached.sh`` sees
+       the bench fail on a mask that keeps detached levels, one that masks
+       them in every reply, and a set bit 58; ``make sweep-level-mask``
+       tries each operand bit of the mask stuck at 0 and at 1
+     - closed: the bench passes in N6, the three bad masks fail it, and the
+       sweep catches 63 of 64 faults, the 64th unreachable
+       (``runs/level_mask_stuck_at.txt``)
+   * - ECO-2
+     - Bits 79:64 of the output register share their inputs with the top of
+       lane x's add in a particle reply, and those paths lie near 1.0's worst.
+       Logic added in front of them could take 1.0's slack, and a wrong
+       select could leak the mask into bits 63:58 or into a particle reply.
+     - medium
+     - Each AND gate that cleared a bit in a reply becomes a multiplexer whose
+       reply leg is the mask and whose other leg is lane x's sum as before.
+       Bits 63:58 stay zero in the reply word. The mask's drivers get their
+       own buffers, so 1.0's loads keep their nets.
+     - M6's paths into ``out_data[79:64]`` before repair, N6's slack and the
+       bench's check of bits 63:58 in every reply
+     - closed: new paths at least +3.11 ns setup (slow) and +0.42 ns hold
+       (fast) in M6, worst setup +0.0953 ns in N6 against +0.0956 ns in
+       S10, and bits 63:58 zero in every reply
+   * - ECO-3
+     - The flow of 1.0 reads the port paths about 0.11 ns better than
+       sign-off, because its port budgets take their reference register when
+       the constraints are read, before extraction. Fixing that in
+       ``constraints/`` or ``flow/`` would change every stage of 1.0 and
+       release 1.0's layout with it.
+     - medium
+     - 1.0's files stay byte for byte. The ECO stages time the ports with
+       the procedures of ``eco/signoff_timing.tcl``, which take the
+       reference from the extracted database as sign-off does.
+     - ``runs/flow_signoff_gap.rst`` and, in the release record, an empty
+       ``git diff`` against ``aacd7a7`` over 1.0's files
+     - closed for the ECO: worst 20 endpoints within 0.3 ps of sign-off.
+       Open for 1.0's flow until a new layout.
+   * - ECO-4
+     - Run T7 rerouted a whole block and stopped on pin access to the
+       off-grid macro and port pins (DRT-1010). An ECO that let the router
+       rip up more than the patch would meet those pins again.
+     - high
+     - The ECO drops the wires of only the nets whose pins changed (317 in
+       the apply stage, 164 in the repair) and keeps every other wire,
+       ports and macro pins included.
+     - M6's router logs and N6's frozen, routing, DRC and LVS checks
+     - closed: no DRT-1010 in M6, 1,209 markers to 0 in five passes and
+       635 to 0 in four, DRC and LVS clean in N6
+   * - ECO-5
+     - The router, run on 1.0's final database without any change (M2),
+       reports 148 markers, each a Metal1 or Metal2 spacing between a clock
+       net and a rail or neighbour, because the clock nets' non-default rule
+       asks for 0.36 and 0.42 um where their pin access keeps the default.
+       An ECO that routes with the rule on never reaches zero markers.
+     - medium
+     - The ECO takes the non-default rule off the 101 clock nets that carry
+       it before routing. The rule's spacing is the router's own margin, not
+       a rule of the kit, so sign-off's DRC, which runs the kit's deck on the
+       GDS, found none of the 148 in S10 or N6. The clock wires keep their
+       shapes. In the DEF that the chip receives, those 101 nets lose their
+       ``NONDEFAULTRULE`` attribute and their ``TAPER`` marks and keep every
+       point and via (``NONDEFAULTRULES`` still lists 31 rules). Ten leaf
+       clock nets without the rule were rerouted near the patch.
+     - N6's frozen check (clock tree kept), DRC, LVS and clock checks
+     - closed: the chip's router must not rely on the rule on those nets
+       (``doc/integration.rst``, Release 1.1)
+   * - ECO-6
+     - CI grew from 41 to 47 or 48 minutes with the 1.1 bench, most of it
+       Verilator's compile, against the requirements' aim of 20 minutes.
+     - low
+     - ``make test`` runs its independent steps side by side with pinned
+       thread counts, and the README gives each step's time.
+     - the README's CI table, timed from a clean clone with an empty HOME
+     - open until a clean-clone time within the aim is recorded
+
 One further finding, on the 3% static IR drop limit, was not taken. The limit
 is the block's own, measured from its TopMetal1 supply pins, and the chip
 grid's share is the chip's. The Witham-BTS

@@ -470,6 +470,15 @@ statement (815 pins, 913 port shapes, 1,099 obstructions, run M6,
 1.0's. Use them in place of 1.0's other views, because the GDS, netlist,
 SPEF and Liberty models hold the 181 cells that the ECO added. The views check
 passed all 34 of its checks on them (``runs/level_mask_views_check.txt``).
+The DEF of 1.1 differs from 1.0's in one way that your router may notice.
+The ECO took the clock tree's non-default rule off its 101 clock nets before
+routing, because the rule's double spacing, which is the router's margin and
+not a rule of the kit, gave 148 spacing markers on 1.0's unchanged clock
+wires. Those nets keep every wire and via of 1.0, but in the DEF they no
+longer carry ``NONDEFAULTRULE`` or ``TAPER``, and the ``NONDEFAULTRULES``
+section still lists its 31 rules. If your chip's router reroutes near the
+block's clock nets, it sees default spacing on them.
+
 The ECO changes no path among the block's worst: run N6 signed it off with
 setup +0.095 ns and hold +0.024 ns, against +0.096 and +0.025 ns in S10,
 and the figures below are otherwise those of 1.0.

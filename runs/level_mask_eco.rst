@@ -97,6 +97,23 @@ M4 was the same flow with the slew bar at the limit itself: two gates
 sized from 0.99 ns came back from the reroute at 1.02 and 1.04 ns, which
 led to the 80% bar of M6.
 
+Layout
+------
+
+``make picture-level-mask`` compares the instances of 1.0's and 1.1's
+final databases (``scripts/eco_cells.py``) and marks the difference on the
+1.1 GDS (``scripts/picture_eco.py``). On M6 it found 181 logic cells and 4
+antenna diodes added, 16 logic cells removed, 149 filler cells added under
+``ECO_FILLER_`` and 571 of 1.0's fillers not put back, and no kept cell moved
+or resized. Every added cell lies in a window of 463 by 232 um at the east
+end of the core.
+
+.. image:: level_mask_layout.png
+   :alt: The 1.1 layout with the ECO's added cells in red and the removed cells' places in blue
+
+.. image:: level_mask_layout_zoom.png
+   :alt: The window of 463 by 232 um that holds every added cell
+
 Equivalence
 -----------
 
@@ -169,7 +186,8 @@ What was not run or not met
   round. 1.0's database in this checkout is S10's, copied from its clean
   clone, and the ECO stages, their views, their own checks and the sign-off
   run of 1.1 were run on it with make.
-- The 1.1 layout was checked with the kit's main DRC rules only, as 1.0 was;
-  the extra rules and the density rules were not run.
+- The 1.1 layout was checked with the kit's main DRC rules only, as 1.0 was,
+  in N6. The density rules were not run. A try of the extra rules with
+  latch-up on M6's GDS is recorded in the runs table.
 - The flow of release 1.0 still reads the port paths about 0.11 ns better
   than sign-off does. Its fix waits for a new layout of the block.

@@ -13,11 +13,23 @@ abstract.
 
 ![Routed design](runs/layout_small.png)
 
+The picture is release 1.0's routed layout. Release 1.1's, with the ECO's
+cells marked, is `runs/level_mask_layout.png`.
+
+## Releases
+
+| Release | Commit | What changed | Runs | What the chip replaces |
+|---|---|---|---|---|
+| 1.0 | `aacd7a7` | the first release of the block | S10 (`make signoff` in a clean clone), L10 (`--release`), B10 (a second clean clone, identical databases) | every view |
+| 1.1 | this commit, the 1.1 release commit | the occupied-level mask in bits 79:64 of every status reply, as an ECO on 1.0's final routed database | N6 on a copied database only; the release runs from one clean clone of this commit are not yet recorded | the GDS, the netlist, the SPEF and the Liberty models; the LEF abstract is unchanged |
+
 ## Targets and results
 
-Both releases are signed off. Release 1.0 is the design of commit `aacd7a7`,
-and release 1.1 is the ECO below, whose figures come from runs M6 and N6
-at commit `a5b7202`.
+Release 1.0 is released at commit `aacd7a7`. Release 1.1 is signed off only
+by run N6, on S10's database copied from its clean clone, and is not
+released: no clean clone of its release commit has built it, and no
+`--release` run has been made on it. Its figures below come from runs M6 and
+N6 at commit `a5b7202`.
 
 ### Release 1.0
 
@@ -133,8 +145,11 @@ by `make signoff` on the routed one; the routed measurements in
 `runs/routed_measurements.txt`. `make signoff` from a clean clone (S10)
 gave SIGNOFF PASS, with the kit's extra DRC rules left out (below).
 Release 1.1: the patch, its bench in CI, the ECO stages, the 1.1 views with
-the comparison of their abstract against 1.0's, and the ECO's sign-off
-(N6, SIGNOFF PASS) with all nine of its own routed checks passing.
+the comparison of their abstract against 1.0's, the ECO's sign-off on a
+copied database (N6, SIGNOFF PASS) with all nine of its own routed checks
+passing, the review rows ECO-1 to ECO-6, the picture of the ECO's cells, the
+mask's stuck-at sweep and the guards of the bench's `errors` and `reset`
+runs seen to fail.
 
 Open, and what was not checked:
 
@@ -154,10 +169,16 @@ Open, and what was not checked:
   (`eco/signoff_timing.tcl`, within 0.3 ps of sign-off on S10). 1.0's flow is
   left as it is, because every stage of 1.0 hashes it, and its fix waits for
   a new layout of the block.
-- `make signoff` builds 1.0 and then 1.1 from a clean checkout, but it was
-  not run end to end in this round: M6 and N6 ran on S10's database copied
-  from its clean clone, after `make level-mask`.
-- The 1.1 layout, like 1.0's, was checked with the kit's main DRC rules only.
+- Release 1.1 is not released. `make signoff` builds 1.0 and then 1.1
+  from a clean checkout, but no clean clone of the release commit has run
+  it yet, and `signoff run signoff/witham_bts_level_mask.toml --release`
+  has not been run. M6 and N6 ran on S10's database copied from its clean
+  clone, after `make level-mask`.
+- The 1.1 layout, like 1.0's, was checked with the kit's main DRC rules only
+  in its sign-off run. A try of the extra rules with latch-up on M6's GDS,
+  on one core, was started with this commit and is not recorded here.
+- The 1.1 change had no review by anyone outside the work that made it. Its
+  cases are the rows ECO-1 to ECO-6 of `doc/design_review.rst`.
 - The final adds and the output register are not placed from the data flow;
   the useful-skew stage takes the output register's clock later instead.
 - The kit's extra DRC rule set is left out of the whole sign-off runs
@@ -177,6 +198,27 @@ Open, and what was not checked:
   below the 15 bits that are dropped. Mutants 91 and 108 are caught by the
   single-port memory model's write-through flag, which holds the block to
   its own interface rule; the macro's datasheet allows write-through.
+- The mask's stuck-at sweep (`make sweep-level-mask`, outside CI, into
+  `runs/level_mask_stuck_at.txt`) catches 63 of the 64 faults on the mask's
+  operands. `detach_mask[15]` stuck at 1 survives and is unreachable: it can
+  clear bit 79 only in a reply loaded while `step_walk` is high, which is
+  only the closing reply of an accepted `STEP`, and every such `STEP`
+  detaches an occupied level 15. A particle joins level L at block time T
+  only when the level's next time is T + step(L), and T moves only to the
+  nearest next time of an occupied level, so an occupied level is always 1
+  to step(L) ahead of T. For level 15 that distance is 1, the smallest that
+  any level can have, so the scan detaches it. `SET_TIME` is taken only with
+  no valid particle, when every level is empty. In test mode the acceptance
+  read returns a held word and, by reading only, a long sequence of
+  write-backs could leave level 15 occupied and not detached; the packet
+  ports have no function in test mode and a reset must follow it, so this
+  was not simulated.
+- The per-case guards of the patched bench's `errors` and `reset` runs
+  (`make check-level-mask-guards`, outside CI) were each seen to fail by
+  leaving their case out of the count in a copy of the bench, not by
+  removing the case's stimulus, because every run starts with a reset and
+  a reply. The bench's general guard, that some reply was checked at all,
+  was not seen to fail.
 - The typical-corner model has no sign-off behind it and is an estimate. The
   chip-level timing of `make check-views` uses only the block's own wrapper,
   not a chip.
@@ -200,10 +242,15 @@ project's own checks (`check-floorplan`, `check-four-state`,
 placed netlist with its negative tests, and the memory models' negative test
 `check-memory-model-selftest`), and the bench of release 1.1 on the patched
 copy (`make bench-level-mask`, `--only lock,design,bench` on the ECO's
-configuration). A clean clone with an empty HOME ran `.ci/run` in 47 min
-9 s on a loaded machine at commit `17f7308`, and in 48 min 16 s at
-`ddfb425` (1.0: 41 min 12 s at `2acde98`). The 1.1 bench adds about 12 minutes, most of it Verilator's
-compile, against an aim of 20 minutes for the whole of CI.
+configuration). Make runs three
+steps at a time, the two sign-off benches first, with every step's thread
+count fixed (`TEST_JOBS` in the Makefile).
+
+A clean clone with an empty HOME ran `.ci/run` in 47 min 9 s at commit
+`17f7308`, with every step after the one before, against an aim of 20
+minutes for the whole of CI. The steps now run side by side. Each step's time
+from a clean clone, and the new time of CI, are recorded with the release
+runs of 1.1.
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
 views and standalone constraints in `build/witham_bts/views`), `make
@@ -218,7 +265,12 @@ collision assertion seen to fail). For release 1.1: `make eco-source` (the
 patched copy), `make level-mask` (the ECO to GDS in `build/witham_bts_eco`),
 `make views-level-mask` (its views), `make routed-checks-level-mask` (its own
 routed checks, into `runs/level_mask_*.txt`), `make function-level-mask`
-(coverage and mutants on the patched copy) and `make bench-lanes2-level-mask`.
+(coverage and mutants on the patched copy), `make bench-lanes2-level-mask`,
+`make sweep-level-mask` (the mask's stuck-at sweep, into
+`runs/level_mask_stuck_at.txt`, with `make check-level-mask-sweep-selftest`),
+`make check-level-mask-guards` (the bench's case guards seen to fail) and
+`make picture-level-mask` (the 1.1 layout with the ECO's cells marked, into
+`runs/level_mask_layout.png`, with `make check-picture-selftest`).
 `make signoff` also builds and signs off release 1.1 after 1.0. Make
 `build/` a link to a scratch folder; every stage is redone when the content
 of its inputs changes.
@@ -232,7 +284,7 @@ of its inputs changes.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow library and its make rules |
 | `eco/` | release 1.1: the patch, the ECO stages and their make rules |
-| `scripts/`, `tests/cases/` | own checks and their negative tests |
+| `scripts/`, `tests/cases/`, `tests/sweep/` | own checks, their negative tests, and the mask's fault sweep |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table, run records and pictures |
