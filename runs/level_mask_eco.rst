@@ -182,10 +182,12 @@ the structures' dates.
 What was not run or not met
 ---------------------------
 
-- ``make signoff`` was not run end to end from a clean checkout in this
-  round. 1.0's database in this checkout is S10's, copied from its clean
+- ``make signoff`` was not run end to end from a clean checkout for M6 and
+  N6. 1.0's database in this checkout was S10's, copied from its clean
   clone, and the ECO stages, their views, their own checks and the sign-off
-  run of 1.1 were run on it with make.
+  run of 1.1 were run on it with make. The release runs C10, C11 and L11
+  later built both releases in one clean clone of ``f2a816d`` and matched
+  M6 (``runs/release_1_1.rst``).
 - The 1.1 layout was checked with the kit's main DRC rules only, as 1.0 was,
   in N6. The density rules were not run. A try of the extra rules with
   latch-up on M6's GDS is recorded in the runs table.

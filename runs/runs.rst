@@ -50,6 +50,12 @@ N4     M4 under ``signoff``         signoff  +0.095      0.000     +0.024    n/a
 M6     1.1 patch, ``make``          eco      +0.096      0.000     +0.024    n/a          0 router  n/a         level mask
 N6     M6 under ``signoff``         signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         level mask
 R6     M6 built again               eco      +0.096      0.000     +0.024    n/a          0 router  n/a         level mask
+C10    1.0 in a clean clone         signoff  +0.096      0.000     +0.025    n/a          0 main    530,999     release 1.1
+C11    1.1 in the same clone        signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         release 1.1
+L11    C11 under ``--release``      signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         release 1.1
+D11    M6's GDS, extra DRC rules    drc      n/a         n/a       n/a       n/a          running   n/a         release 1.1
+Q5     CI steps, one by one         test     n/a         n/a       n/a       n/a          n/a       530,999     README
+Q6     CI steps, three at a time    test     n/a         n/a       n/a       n/a          n/a       530,999     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -87,4 +93,13 @@ N4 failed only its record check, and N6 gave SIGNOFF PASS. R6 built the
 ECO again into a second folder, with every database identical to M6's. The trace of
 the flow's optimistic port slack on S10's database is recorded in
 ``runs/flow_signoff_gap.rst``.
+
+C10, C11 and L11 are the release runs of 1.1, in one clean clone of its
+release commit ``f2a816d``: ``make signoff`` built 1.0 from synthesis and
+signed it off (C10), built the ECO on C10's database and signed it off
+(C11), and ``signoff run --release`` read C11's files (L11). D11 is the
+kit's extra DRC rules, latch-up among them, on M6's GDS on one core. All
+four are recorded in ``runs/release_1_1.rst``. Q5 timed each step of
+``make test`` in a clean clone of ``c607600``, and Q6 timed ``.ci/run`` in
+a clean clone of ``f2a816d``; both are given in the README.
 

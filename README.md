@@ -20,16 +20,19 @@ cells marked, is `runs/level_mask_layout.png`.
 
 | Release | Commit | What changed | Runs | What the chip replaces |
 |---|---|---|---|---|
-| 1.0 | `aacd7a7` | the first release of the block | S10 (`make signoff` in a clean clone), L10 (`--release`), B10 (a second clean clone, identical databases) | every view |
-| 1.1 | this commit, the 1.1 release commit | the occupied-level mask in bits 79:64 of every status reply, as an ECO on 1.0's final routed database | N6 on a copied database only; the release runs from one clean clone of this commit are not yet recorded | the GDS, the netlist, the SPEF and the Liberty models; the LEF abstract is unchanged |
+| 1.0 | `aacd7a7` | the first release of the block | S10 (`make signoff` in a clean clone), L10 (`--release`), B10 (a second clean clone, identical databases), C10 (rebuilt from synthesis in the clean clone of 1.1's release commit, identical databases, SIGNOFF PASS) | every view |
+| 1.1 | `f2a816d` | the occupied-level mask in bits 79:64 of every status reply, as an ECO on 1.0's final routed database | C11 (`make signoff` in one clean clone of `f2a816d`, after C10), L11 (`--release` on C11's files) | the GDS, the netlist, the SPEF and the Liberty models; the LEF abstract is unchanged |
 
 ## Targets and results
 
-Release 1.0 is released at commit `aacd7a7`. Release 1.1 is signed off only
-by run N6, on S10's database copied from its clean clone, and is not
-released: no clean clone of its release commit has built it, and no
-`--release` run has been made on it. Its figures below come from runs M6 and
-N6 at commit `a5b7202`.
+Both releases are signed off and released. Release 1.0 is commit
+`aacd7a7` (runs S10 and L10). Release 1.1 is commit `f2a816d`: in one
+clean clone of it with an empty build folder, `make signoff` built 1.0 from
+synthesis and signed it off (C10), built the ECO and signed it off (C11),
+with every own routed check passing on both, and `signoff run
+signoff/witham_bts_level_mask.toml --release` gave SIGNOFF PASS (L11). The
+record is `runs/release_1_1.rst`. The 1.1 figures below come from C11 and
+L11 at commit `f2a816d` unless the row names another run.
 
 ### Release 1.0
 
@@ -88,27 +91,29 @@ and put the filler cells back. `signoff/witham_bts_level_mask.toml` signs the
 result off with the locked limits, a `[frozen]` table against 1.0's final
 database and the ECO's own goals. The record is `runs/level_mask_eco.rst`.
 
-In this checkout 1.0's database is S10's, copied from its clean clone. Run
-M6 was `make level-mask` on it, and run N6 was the ECO's whole sign-off run
-on M6, recorded in `runs/signoff.csv`.
+Runs M6 and N6 built and signed off the ECO earlier, on S10's database
+copied from its clean clone, at commit `a5b7202`. C11's databases, DEF,
+netlist and views are identical to M6's.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | N6 |
-| Setup at the slow corner | at least 0, and at most 10 ps below 1.0's +0.096 ns | +0.095 ns, on 1.0's worst path (`scan_en` to a lane clock gate) | N6 |
-| Hold at every corner and mode | at least 0, and at most 5 ps below 1.0's +0.025 ns | +0.024 ns | N6 |
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks | C11 |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, goals 8 of 8, record 17 of 17 | L11 |
+| Setup at the slow corner | at least 0, and at most 10 ps below 1.0's +0.096 ns | +0.0953 ns, on 1.0's worst path (`scan_en` to a lane clock gate) | C11, L11 |
+| Hold at every corner and mode | at least 0, and at most 5 ps below 1.0's +0.025 ns | +0.0245 ns | C11, L11 |
 | Paths into `out_data[79:64]` before repair | reported | setup at least +3.11 ns (slow), hold at least +0.42 ns (fast) | M6 |
-| Cells added | 181 expected, at most 250 | 181: 117 copied, 64 fanout buffers | N6 |
-| Cells of 1.0 moved | 0 | 0; the 16 AND gates that the mask replaces are removed and listed | N6 |
-| Pins, pin order, outline, clock tree | unchanged from 1.0 | unchanged (frozen check) | N6 |
-| LEF abstract | equal to 1.0's | equal: 815 pins, 913 port shapes, 1,099 obstructions | M6, `runs/level_mask_abstract_check.txt` |
-| Hand-off views | accepted by the views check | 34 of 34 checks | M6, `runs/level_mask_views_check.txt` |
-| DRC (main rules) and LVS | no marker, clean | 0 markers, clean | N6 |
-| Equivalence and RTL | proved | equiv and rtl pass | N6 |
-| Mutants and coverage on the patched copy | sign-off's bars | 30 of 30 and 20 of 20; 98.9% lines, 97.2% branches | N6 |
-| Own routed checks | pass | all 9 pass | M6 |
-| Power and IR drop | reported | 87.09 mW, 0.061% | N6 |
-| Repeatable ECO | identical databases | a second build (R6): every ECO database, the DEF and the netlist identical to M6's | R6 |
+| Cells added | 181 expected, at most 250 | 181: 117 copied, 64 fanout buffers, and 4 antenna diodes | C11, `runs/level_mask_layout.png` |
+| Cells of 1.0 moved | 0 | 0; the 16 AND gates that the mask replaces are removed and listed | C11 |
+| Pins, pin order, outline, clock tree | unchanged from 1.0 | unchanged (frozen check) | C11 |
+| LEF abstract | equal to 1.0's | equal: 815 pins, 913 port shapes, 1,099 obstructions | C11, `runs/level_mask_abstract_check.txt` |
+| Hand-off views | accepted by the views check | 34 of 34 checks | C11, `runs/level_mask_views_check.txt` |
+| DRC (main rules) and LVS | no marker, clean | 0 markers, clean | C11, L11 |
+| Equivalence and RTL | proved | equiv and rtl pass | C11, L11 |
+| Mutants and coverage on the patched copy | sign-off's bars | 30 of 30 and 20 of 20; 98.9% lines, 97.2% branches | C11, L11 |
+| Own routed checks | pass | all 9 pass | C11 |
+| Power and IR drop | reported | 87.09 mW, 0.061% | C11 |
+| Mask's stuck-at faults | reported | 63 of 64 caught, the 64th unreachable | `runs/level_mask_stuck_at.txt` at `f2a816d` |
+| Repeatable ECO | identical databases | R6 and C11: every ECO database, the DEF, the netlist and the views identical to M6's | R6, C11 |
 
 ## RTL freeze
 
@@ -145,11 +150,12 @@ by `make signoff` on the routed one; the routed measurements in
 `runs/routed_measurements.txt`. `make signoff` from a clean clone (S10)
 gave SIGNOFF PASS, with the kit's extra DRC rules left out (below).
 Release 1.1: the patch, its bench in CI, the ECO stages, the 1.1 views with
-the comparison of their abstract against 1.0's, the ECO's sign-off on a
-copied database (N6, SIGNOFF PASS) with all nine of its own routed checks
-passing, the review rows ECO-1 to ECO-6, the picture of the ECO's cells, the
-mask's stuck-at sweep and the guards of the bench's `errors` and `reset`
-runs seen to fail.
+the comparison of their abstract against 1.0's, the release runs from one
+clean clone of `f2a816d` (C10 and C11 SIGNOFF PASS with all own routed
+checks passing, L11 `--release` SIGNOFF PASS), the review rows ECO-1 to
+ECO-6, the picture of the ECO's cells, the mask's stuck-at sweep and the
+guards of the bench's `errors` and `reset` runs seen to fail. CI's time is
+19 min 14 s (Q6), within the aim, which closes row ECO-6.
 
 Open, and what was not checked:
 
@@ -169,16 +175,13 @@ Open, and what was not checked:
   (`eco/signoff_timing.tcl`, within 0.3 ps of sign-off on S10). 1.0's flow is
   left as it is, because every stage of 1.0 hashes it, and its fix waits for
   a new layout of the block.
-- Release 1.1 is not released. `make signoff` builds 1.0 and then 1.1
-  from a clean checkout, but no clean clone of the release commit has run
-  it yet, and `signoff run signoff/witham_bts_level_mask.toml --release`
-  has not been run. M6 and N6 ran on S10's database copied from its clean
-  clone, after `make level-mask`.
 - The 1.1 layout, like 1.0's, was checked with the kit's main DRC rules only
-  in its sign-off run. A try of the extra rules with latch-up on M6's GDS,
-  on one core, was started with this commit and is not recorded here.
+  in its sign-off runs. Run D11, the kit's extra rules with latch-up on M6's GDS on
+  one core (`--only drc`, `decks.extra_rules = true`), was still running at
+  this commit; the latch-up rules are not checked.
 - The 1.1 change had no review by anyone outside the work that made it. Its
-  cases are the rows ECO-1 to ECO-6 of `doc/design_review.rst`.
+  cases are the rows ECO-1 to ECO-6 of `doc/design_review.rst`. Row ECO-6
+  reads open there, as it was written at `f2a816d` before Q6 ran.
 - The final adds and the output register are not placed from the data flow;
   the useful-skew stage takes the output register's clock later instead.
 - The kit's extra DRC rule set is left out of the whole sign-off runs
@@ -189,9 +192,11 @@ Open, and what was not checked:
   ended with no marker, and the latch-up part (LU.c and LU.c1) had not ended
   after 4 h 43 min and was stopped. The latch-up rules are not checked.
 - The kit's density rules were not run, and the block has no metal fill.
-- S10's clone took a later commit before `make signoff`, as above, so it is
-  not a build of one commit from an empty folder. The second clone (B10), built the
-  same way, matched it byte for byte in every database and the routed DEF.
+- S10's clone took a later commit before `make signoff`, as above, so S10
+  is not a build of one commit from an empty folder. C10 is: it built
+  1.0's unchanged files from synthesis in a clean clone of `f2a816d`, and
+  every stage database, the final DEF and the netlist matched S10's byte
+  for byte, the GDS all but its dates.
 - Mutant 19 survives and is equivalent: the lane's `s1_low_2a[2]` stuck at
   1 can never change a result, because no other addend of `s2_sum` has a
   bit below bit 8, so forcing bit 2 sets only bit 2 of the sum, which is
@@ -246,11 +251,33 @@ configuration). Make runs three
 steps at a time, the two sign-off benches first, with every step's thread
 count fixed (`TEST_JOBS` in the Makefile).
 
-A clean clone with an empty HOME ran `.ci/run` in 47 min 9 s at commit
-`17f7308`, with every step after the one before, against an aim of 20
-minutes for the whole of CI. The steps now run side by side. Each step's time
-from a clean clone, and the new time of CI, are recorded with the release
-runs of 1.1.
+Each step of `make test`, one after another, took the time below in a clean
+clone of commit `c607600` with an empty HOME (run Q5), beside the latch-up
+run on one core and two short simulations. The two sign-off benches spend
+most of their time compiling one large bench file each.
+
+| Step | Time (s) |
+|---|---|
+| `function` (bench, coverage and mutants of 1.0) | 777 |
+| `place` (synthesis to placement, with its two timing checks) | 467 |
+| `early` | 80 |
+| `check-floorplan` | 7 |
+| `check-four-state` | 9 |
+| `check-four-state-rtl` | 1 |
+| `check-selftest` | 17 |
+| `check-scan-shift-place` | 96 |
+| `check-scan-shift-selftest` | 213 |
+| `check-memory-model-selftest` | 267 |
+| `bench-level-mask` (bench of 1.1) | 921 |
+| whole, one step after another | 2,855 |
+
+With the steps three at a time, `.ci/run` in a clean clone of commit
+`f2a816d` with an empty HOME took 19 min 14 s (run Q6, 1,154 s), beside the
+first stages of the 1.1 release run and the latch-up run. The benches took
+902 s (1.0) and 834 s (1.1) there, and the placement and the own checks ran
+one after another in the third slot. Every step was kept, and no simulation
+of the project's own checks is built twice: each compiles a different
+netlist or RTL copy. Before, CI took 47 min 9 s at `17f7308`.
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
 views and standalone constraints in `build/witham_bts/views`), `make
