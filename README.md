@@ -247,13 +247,13 @@ project's own checks (`check-floorplan`, `check-four-state`,
 placed netlist with its negative tests, and the memory models' negative test
 `check-memory-model-selftest`), and the bench of release 1.1 on the patched
 copy (`make bench-level-mask`, `--only lock,design,bench` on the ECO's
-configuration). Make runs three
-steps at a time, the two sign-off benches first, with every step's thread
+configuration). Make runs three steps at a time, the two sign-off benches first, with every step's thread
 count fixed (`TEST_JOBS` in the Makefile).
 
 Each step of `make test`, one after another, took the time below in a clean
 clone of commit `c607600` with an empty HOME (run Q5), beside the latch-up
-run on one core and two short simulations. The two sign-off benches spend
+run on one core, other simulation builds and, from its 35th minute, the
+first stages of the release run. The two sign-off benches spend
 most of their time compiling one large bench file each.
 
 | Step | Time (s) |
