@@ -99,13 +99,41 @@ Reports under runs/
 ``level_mask_abstract_check.txt`` and ``signoff.csv``. ``git status``
 in the clone afterwards showed no change, so each was rewritten unchanged.
 
+Latch-up and the extra rules (D11)
+----------------------------------
+
+D11 was ``signoff run --only drc`` on M6's GDS, database and netlist (R6
+and C11 built the same layout, GDS dates aside), with
+``decks.extra_rules = true`` and ``patience = 20``, in a folder of its own,
+pinned to one core. It started at 03:47 and took 7 minutes to write the
+checked GDS. From 03:54 the sign-off command ran the kit's whole extra deck,
+``sg13g2_maximal.drc`` with every rule, latch-up (LU.c, LU.c1) among them,
+as one flat KLayout process on one thread with its log turned off. That
+process had not ended at 09:13, after 5 h 19 min, and was stopped to land
+within the session. The well and main-rule runs, queued behind it on the
+same core, never started.
+
+=====================================  =======================  ==========
+Part                                   Time                     Markers
+=====================================  =======================  ==========
+GDS written and held to the database   7 min                    not judged
+extra deck, every rule, one process    5 h 19 min, stopped      none read
+well rules                             not started              n/a
+main rules                             not started              n/a
+=====================================  =======================  ==========
+
+Run T9 of 1.0 ran the extra rules in six parts and saw five of them end
+without a marker. This version of the command gives no part times and,
+on one core, no results short of the whole deck. The latch-up rules and the
+other extra rules are not checked on the 1.1 layout. Its main rules passed
+in C11 and L11.
+
 What was not run or not met
 ---------------------------
 
 - The kit's extra DRC rules and density rules were not part of these runs.
   The release run leaves the extra rules out above 10,000 cells. Their try
-  on M6's GDS, run D11 on one core, was still running when these runs
-  were recorded.
+  on M6's GDS, run D11, is below; it did not end.
 - The two sign-off runs of ``make signoff`` wrote their figures to
   ``runs/signoff.csv`` and compared none (``N/A record``), as a run with
   ``--record`` does. L11 compared its 17 recorded figures within their bars.

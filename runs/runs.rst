@@ -53,7 +53,7 @@ R6     M6 built again               eco      +0.096      0.000     +0.024    n/a
 C10    1.0 in a clean clone         signoff  +0.096      0.000     +0.025    n/a          0 main    530,999     release 1.1
 C11    1.1 in the same clone        signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         release 1.1
 L11    C11 under ``--release``      signoff  +0.095      0.000     +0.024    n/a          0 main    n/a         release 1.1
-D11    M6's GDS, extra DRC rules    drc      n/a         n/a       n/a       n/a          running   n/a         release 1.1
+D11    M6's GDS, extra DRC rules    drc      n/a         n/a       n/a       n/a          stopped   n/a         release 1.1
 Q5     CI steps, one by one         test     n/a         n/a       n/a       n/a          n/a       530,999     README
 Q6     CI steps, three at a time    test     n/a         n/a       n/a       n/a          n/a       530,999     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========

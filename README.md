@@ -176,9 +176,12 @@ Open, and what was not checked:
   left as it is, because every stage of 1.0 hashes it, and its fix waits for
   a new layout of the block.
 - The 1.1 layout, like 1.0's, was checked with the kit's main DRC rules only
-  in its sign-off runs. Run D11, the kit's extra rules with latch-up on M6's GDS on
-  one core (`--only drc`, `decks.extra_rules = true`), was still running at
-  this commit; the latch-up rules are not checked.
+  in its sign-off runs. Run D11 ran the kit's extra rules, latch-up among them, on M6's GDS
+  on one core (`--only drc`, `decks.extra_rules = true`, `runs/release_1_1.rst`).
+  The sign-off command ran the whole extra deck as one KLayout process, which
+  had not ended after 5 h 19 min and was stopped, so no part of it ended and
+  the main and well rules queued behind it did not start. The latch-up rules,
+  and the other extra rules, are not checked on 1.1.
 - The 1.1 change had no review by anyone outside the work that made it. Its
   cases are the rows ECO-1 to ECO-6 of `doc/design_review.rst`. Row ECO-6
   reads open there, as it was written at `f2a816d` before Q6 ran.
