@@ -6,21 +6,17 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/sweep.mk
-include eco/layout.mk
-include eco/views.mk
-include eco/picture.mk
+include scripts/function.mk
 
 .PHONY: test bench function early signoff
 
-# Continuous integration: function, placement, constraints, floorplan, own
-# checks, and the bench of release 1.1
-TEST_STEPS := function bench-level-mask place early check-floorplan check-four-state check-four-state-rtl \
+# Continuous integration: function, placement, constraints, floorplan and own
+# checks
+TEST_STEPS := function place early check-floorplan check-four-state check-four-state-rtl \
   check-selftest check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest
 TEST_JOBS := 3
 
-# Run three steps at a time, the two sign-off benches first. Each spends
+# Run three steps at a time, the sign-off bench first. Each spends
 # most of its time compiling one large bench file, so the placement and the
 # own checks fit beside them within 15 cores.
 test:
@@ -38,27 +34,14 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Full build of release 1.0, its hand-off views, the own checks on its routed
-# design and views, and its whole sign-off run; then the same for release 1.1,
-# the ECO on 1.0's final database. Both runs are recorded in runs/signoff.csv.
-# Every part runs, and any failing fails.
-# The ECO's layout and views need only 1.0's final database, so one make
-# builds them beside 1.0's checks and sign-off, with its log in
-# build/signoff_eco.log. Both makes rewrite 1.0's stage stamps through one
-# temporary name each, so 1.0's branch waits a minute, until the ECO's make
-# has checked them. The 1.1 checks wait for 1.0's views and sign-off folder.
+# Full build, its hand-off views, the own checks on its routed design and
+# views, and the whole sign-off run, recorded in runs/signoff.csv. Every part
+# runs, and any failing fails.
 signoff: final
 	@status=0; \
-	mkdir -p build; \
-	$(MAKE) --no-print-directory level-mask views-level-mask > build/signoff_eco.log 2>&1 & eco=$$!; \
-	sleep 60; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff_eco.log; \
-	$(MAKE) --no-print-directory routed-checks-level-mask || status=1; \
-	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_OUT)/level_mask || status=1; \
 	exit $$status
 
 # Own checks on the final database, netlist and views, each run even when one

@@ -29,7 +29,10 @@ module bin_table (
   // Emptying
   input  logic        clear_all,
   input  logic        release_detached,
-  input  logic [15:0] detach_mask
+  input  logic [15:0] detach_mask,
+
+  // Occupancy
+  output logic [15:0] level_occupied
 );
 
   logic [8:0]  head [16];
@@ -45,6 +48,7 @@ module bin_table (
     assign selected = append & (append_level == 4'(level));
     assign empty = count[level] == 10'd0;
     assign emptied = clear_all | (release_detached & detach_mask[level]);
+    assign level_occupied[level] = ~empty;
 
     // Count the list
     always_ff @(posedge clk or negedge rst_n) begin

@@ -12,7 +12,7 @@ module output_register (
   input  logic [8:0]   result_index,
   input  logic [2:0][63:0] result_position,
   input  logic [2:0][23:0] result_velocity,
-  input  logic [57:0]  reply_word,
+  input  logic [79:0]  reply_word,
 
   // Particle output port
   output logic         out_valid,
@@ -48,7 +48,7 @@ module output_register (
 
   always_comb begin
     if (reply) begin
-      word = {2'd2, 9'd0, 206'd0, reply_word};
+      word = {2'd2, 9'd0, 184'd0, reply_word};
     end else begin
       word = {result_tag, result_index, result_velocity[2], result_velocity[1], result_velocity[0],
               result_position[2], result_position[1], result_position[0]};

@@ -38,6 +38,7 @@ module packet_decoder (
   output logic [15:0]  append_time,
   output logic         clear_levels,
   output logic         release_detached,
+  input  logic [15:0]  level_occupied,
 
   // Scheduler
   output logic         scan_start,
@@ -45,6 +46,7 @@ module packet_decoder (
   input  logic         scan_found,
   input  logic [15:0]  scan_time,
   input  logic [9:0]   scan_count,
+  input  logic [15:0]  detach_mask,
 
   // Walker and output
   output logic         walk_request,
@@ -55,7 +57,7 @@ module packet_decoder (
 
   // Status
   output logic [15:0]  block_time,
-  output logic [57:0]  reply_word
+  output logic [79:0]  reply_word
 );
 
   typedef enum logic [2:0] {
@@ -411,8 +413,16 @@ module packet_decoder (
     end
   end
 
+  // Mask the levels that the answered step detached, whose counts the bin
+  // table clears only once the reply has been transferred
+  logic [15:0] level_mask;
+
+  assign level_mask = level_occupied & ~(detach_mask & {16{step_walk}});
+
   // Assemble the status reply
   assign reply_word = {
+    level_mask,
+    6'd0,
     framing_count != 8'd0,
     refused_count != 8'd0,
     framing_count,

@@ -108,7 +108,9 @@ module witham_bts #(
   logic        walk_phase;
   logic        walker_busy;
   logic [15:0] block_time;
-  logic [57:0] reply_word;
+  logic [79:0] reply_word;
+  logic [15:0] level_occupied;
+  logic [15:0] detach_mask;
 
   packet_decoder u_packet_decoder (
     .clk                 (clk),
@@ -138,11 +140,13 @@ module witham_bts #(
     .append_time         (append_time),
     .clear_levels        (clear_levels),
     .release_detached    (release_detached),
+    .level_occupied      (level_occupied),
     .scan_start          (scan_start),
     .scan_done           (scan_done),
     .scan_found          (scan_found),
     .scan_time           (scan_time),
     .scan_count          (scan_count),
+    .detach_mask         (detach_mask),
     .walk_request        (walk_request),
     .walk_reply_only     (walk_reply_only),
     .walk_phase          (walk_phase),
@@ -159,7 +163,6 @@ module witham_bts #(
   logic [3:0]  walk_level;
   logic [8:0]  walk_head;
   logic [9:0]  walk_count;
-  logic [15:0] detach_mask;
 
   bin_table u_bin_table (
     .clk              (clk),
@@ -180,7 +183,8 @@ module witham_bts #(
     .append_time      (append_time),
     .clear_all        (clear_levels),
     .release_detached (release_detached),
-    .detach_mask      (detach_mask)
+    .detach_mask      (detach_mask),
+    .level_occupied   (level_occupied)
   );
 
   // Pick the next block time

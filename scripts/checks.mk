@@ -28,11 +28,6 @@ check-selftest: $(CHECK_ODB) $(NETLIST)
 	if [ -n "$$failed" ]; then echo "selftest: failed:$$failed"; exit 1; fi; \
 	echo "selftest: all $(words $(SELFTESTS)) negative tests saw their check fail"
 
-# Bench with two lanes, on a copy of the RTL
-.PHONY: bench-lanes2
-bench-lanes2:
-	scripts/bench_lanes2.sh
-
 # Collision assertion seen to fail on a decoder without its wait
 .PHONY: check-collision-selftest
 check-collision-selftest:

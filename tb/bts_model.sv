@@ -29,6 +29,41 @@ package bts_model_pkg;
   localparam int REFUSE_INDEX = 1;
   localparam int REFUSE_LEVEL = 2;
 
+  // Status replies that show a case of the level mask
+  localparam int CASE_AFTER_RESET = 0;
+  localparam int CASE_RESET_OCCUPIED = 1;
+  localparam int CASE_STEP_DETACHED = 2;
+  localparam int CASE_DETACHED_WITH_OTHERS = 3;
+  localparam int CASE_WRITE_BACKS = 4;
+  localparam int CASE_REFILLED = 5;
+  localparam int CASE_CLEAR = 6;
+  localparam int CASE_CLEAR_OCCUPIED = 7;
+  localparam int CASE_REFUSED_PARTICLE = 8;
+  localparam int CASE_REFUSED_STEP = 9;
+  localparam int CASE_EMPTY_STEP = 10;
+  localparam int CASE_SET_TIME = 11;
+  localparam int CASE_RESERVED = 12;
+  localparam int MODEL_CASES = 13;
+
+  function automatic string case_name(int number);
+    case (number)
+      CASE_AFTER_RESET: return "after_reset";
+      CASE_RESET_OCCUPIED: return "after_reset_of_occupied_levels";
+      CASE_STEP_DETACHED: return "step_detached";
+      CASE_DETACHED_WITH_OTHERS: return "step_detached_with_others_occupied";
+      CASE_WRITE_BACKS: return "during_write_backs";
+      CASE_REFILLED: return "detached_level_refilled";
+      CASE_CLEAR: return "after_clear";
+      CASE_CLEAR_OCCUPIED: return "after_clear_of_occupied_levels";
+      CASE_REFUSED_PARTICLE: return "after_refused_particle";
+      CASE_REFUSED_STEP: return "refused_step";
+      CASE_EMPTY_STEP: return "step_all_empty";
+      CASE_SET_TIME: return "set_time";
+      CASE_RESERVED: return "reserved_kind";
+      default: return $sformatf("case_%0d", number);
+    endcase
+  endfunction
+
   function automatic bit [15:0] level_step(bit [3:0] level);
     return 16'(17'd1 << (15 - level));
   endfunction
@@ -135,10 +170,12 @@ package bts_model_pkg;
                          word[274:273] == TAG_I ? "i" : "j", word[272:264], word[63:0],
                          word[127:64], word[191:128], word[215:192], word[239:216], word[263:240]);
       TAG_STATUS:
-        text = $sformatf({"status kind=%0d refused=%0d T=%h valid=%0d outstanding=%0d ",
-                          "refused_count=%0d framing_count=%0d wb_flag=%0d framing_flag=%0d rest=%0d"},
-                         word[18:16], word[19], word[15:0], word[29:20], word[39:30], word[47:40],
-                         word[55:48], word[56], word[57], (word[272:58] != 0));
+        // Format in parts, as a concatenated format string prints as a number here
+        text = {$sformatf("status kind=%0d refused=%0d T=%h valid=%0d outstanding=%0d ",
+                          word[18:16], word[19], word[15:0], word[29:20], word[39:30]),
+                $sformatf("refused_count=%0d framing_count=%0d wb_flag=%0d framing_flag=%0d ",
+                          word[47:40], word[55:48], word[56], word[57]),
+                $sformatf("level_mask=%h rest=%0d", word[79:64], (word[272:80] != 0 || word[63:58] != 0))};
       default:
         text = $sformatf("tag 3 word %h", word);
     endcase
@@ -180,6 +217,7 @@ package bts_model_pkg;
     // Results
     bit keep_words;
     word_t expected [$];
+    int expected_cases [$];
     int active [$];
     int steps;
     int refused_steps;
@@ -187,6 +225,14 @@ package bts_model_pkg;
     int refused;
     int framing;
     int last_refusal;
+
+    // Level mask cases
+    bit replied_since_reset;
+    bit reset_occupied;
+    bit clear_occupied;
+    bit [15:0] step_detached;
+    int written_since_step;
+    int step_cases;
 
     function new();
       keep_words = 1'b1;
@@ -198,6 +244,11 @@ package bts_model_pkg;
 
     // Reset that keeps the link memory, as in test mode
     function void reset_control();
+      reset_occupied = occupied_levels() != 0;
+      replied_since_reset = 1'b0;
+      step_detached = '0;
+      written_since_step = 0;
+      step_cases = 0;
       for (int level = 0; level < 16; level++) begin
         head[level] = '0;
         tail[level] = '0;
@@ -214,6 +265,7 @@ package bts_model_pkg;
       in_packet = 1'b0;
       data_count = 0;
       expected.delete();
+      expected_cases.delete();
       active.delete();
     endfunction
 
@@ -254,7 +306,22 @@ package bts_model_pkg;
       header = other.header;
       data = other.data;
       expected = other.expected;
+      expected_cases = other.expected_cases;
       active = other.active;
+      replied_since_reset = other.replied_since_reset;
+      reset_occupied = other.reset_occupied;
+      clear_occupied = other.clear_occupied;
+      step_detached = other.step_detached;
+      written_since_step = other.written_since_step;
+      step_cases = other.step_cases;
+    endfunction
+
+    // Levels that hold a particle, by their counts
+    function bit [15:0] occupied_levels();
+      bit [15:0] mask;
+      for (int level = 0; level < 16; level++)
+        mask[level] = count[level] != 0;
+      return mask;
     endfunction
 
     function bit is_active(int p);
@@ -283,9 +350,40 @@ package bts_model_pkg;
       return {tag, 9'(p), velocity[2], velocity[1], velocity[0], position[2], position[1], position[0]};
     endfunction
 
+    // Note the cases of the level mask that a reply shows
+    function int mask_cases(bit [2:0] kind, bit refused_packet);
+      int cases;
+      cases = step_cases;
+      step_cases = 0;
+      if (!replied_since_reset)
+        cases |= 1 << CASE_AFTER_RESET;
+      if (!replied_since_reset && reset_occupied)
+        cases |= 1 << CASE_RESET_OCCUPIED;
+      if (outstanding != 0 && written_since_step != 0)
+        cases |= 1 << CASE_WRITE_BACKS;
+      if (!(kind == KIND_STEP && !refused_packet) && (step_detached & occupied_levels()) != 0)
+        cases |= 1 << CASE_REFILLED;
+      if (kind == KIND_CLEAR)
+        cases |= 1 << CASE_CLEAR;
+      if (kind == KIND_CLEAR && clear_occupied)
+        cases |= 1 << CASE_CLEAR_OCCUPIED;
+      if (refused_flag)
+        cases |= 1 << CASE_REFUSED_PARTICLE;
+      if (kind == KIND_STEP && refused_packet)
+        cases |= 1 << CASE_REFUSED_STEP;
+      if (kind == KIND_SET_TIME)
+        cases |= 1 << CASE_SET_TIME;
+      if (kind > KIND_SET_TIME)
+        cases |= 1 << CASE_RESERVED;
+      replied_since_reset = 1'b1;
+      return cases;
+    endfunction
+
     // Load a status reply, which clears the error counts
     function void reply(bit [2:0] kind, bit refused_packet);
       word_t word;
+      int cases;
+      cases = mask_cases(kind, refused_packet);
       word = '0;
       word[274:273] = TAG_STATUS;
       word[57] = framing_flag;
@@ -297,16 +395,19 @@ package bts_model_pkg;
       word[19] = refused_packet;
       word[18:16] = kind;
       word[15:0] = block_time;
-      emit(word);
+      word[79:64] = occupied_levels();
+      emit(word, cases);
       framing_flag = 1'b0;
       refused_flag = 1'b0;
       framing_count = '0;
       refused_count = '0;
     endfunction
 
-    function void emit(word_t word);
-      if (keep_words)
+    function void emit(word_t word, int cases = 0);
+      if (keep_words) begin
         expected.push_back(word);
+        expected_cases.push_back(cases);
+      end
     endfunction
 
     function void count_framing();
@@ -357,9 +458,10 @@ package bts_model_pkg;
         count[level]++;
       end
 
-      if (was_valid)
+      if (was_valid) begin
         outstanding--;
-      else
+        written_since_step++;
+      end else
         valid_count++;
     endfunction
 
@@ -390,8 +492,11 @@ package bts_model_pkg;
       block_time = block_time + nearest;
 
       // Detach the levels that are due
+      step_detached = '0;
+      written_since_step = 0;
       for (int level = 0; level < 16; level++) begin
         detached[level] = count[level] != 0 && next_time[level] == block_time;
+        step_detached[level] = detached[level];
         if (detached[level])
           outstanding += count[level];
       end
@@ -415,6 +520,13 @@ package bts_model_pkg;
         if (link_valid[q])
           emit(particle_word(TAG_J, q));
 
+      // Note the cases of this step
+      if (!found)
+        step_cases |= 1 << CASE_EMPTY_STEP;
+      if (step_detached != 0)
+        step_cases |= 1 << CASE_STEP_DETACHED;
+      if (step_detached != 0 && occupied_levels() != 0)
+        step_cases |= 1 << CASE_DETACHED_WITH_OTHERS;
       reply(KIND_STEP, 1'b0);
     endfunction
 
@@ -425,6 +537,7 @@ package bts_model_pkg;
         KIND_STATUS:
           reply(KIND_STATUS, 1'b0);
         KIND_CLEAR: begin
+          clear_occupied = occupied_levels() != 0;
           clear_links();
           for (int level = 0; level < 16; level++)
             count[level] = '0;

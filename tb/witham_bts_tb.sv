@@ -150,6 +150,13 @@ module witham_bts_tb;
   int ready_high_cycles;
   int ready_cycles;
 
+  // Level mask cases seen in transferred replies
+  int mask_cases [MODEL_CASES];
+  int mask_random_ready;
+  int mask_held;
+  int replies_masked;
+  bit word_held;
+
   // Random numbers
   bit [63:0] rng_state;
 
@@ -438,6 +445,7 @@ module witham_bts_tb;
   function automatic void resync_plan();
     plan.copy_from(check);
     plan.expected.delete();
+    plan.expected_cases.delete();
     foreach (send_q[k])
       plan.put_beat(send_q[k]);
   endfunction
@@ -469,8 +477,21 @@ module witham_bts_tb;
     end
   endfunction
 
+  // Check the level mask and the zero bits 63:58 of a status reply
+  function automatic void check_reply(word_t expected, word_t seen, string when);
+    if (seen[274:273] != TAG_STATUS)
+      return;
+    if (seen[63:58] != 6'd0)
+      fail({$sformatf("%s reply has bits 63:58 = %b, not zero\n  seen     ", when, seen[63:58]), describe(seen)});
+    else if (expected[274:273] == TAG_STATUS && seen[79:64] != expected[79:64])
+      fail({$sformatf("%s reply has level mask %h, expected %h (levels %h differ)\n  expected ",
+                      when, seen[79:64], expected[79:64], seen[79:64] ^ expected[79:64]),
+            describe(expected), "\n  seen     ", describe(seen)});
+  endfunction
+
   function automatic void take_word();
     word_t expected;
+    int cases;
     longint cycles;
     int value;
     if (!(checking && word_check))
@@ -481,6 +502,8 @@ module witham_bts_tb;
       return;
     end
     expected = check.expected.pop_front();
+    cases = check.expected_cases.pop_front();
+    check_reply(expected, seen_out_data, "transferred");
     if (expected != seen_out_data) begin
       fail({"transferred word differs\n  expected ", describe(expected), "\n  seen     ", describe(seen_out_data)});
       return;
@@ -500,6 +523,17 @@ module witham_bts_tb;
       end
       default: begin
         replies_checked++;
+
+        // Count the level mask cases of the reply
+        replies_masked++;
+        for (int number = 0; number < MODEL_CASES; number++)
+          if (cases[number])
+            mask_cases[number]++;
+        if (seen_out_data[79:64] != 0 && ready_mode == READY_RANDOM)
+          mask_random_ready++;
+        if (seen_out_data[79:64] != 0 && word_held)
+          mask_held++;
+
         if (seen_out_data[18:16] == KIND_STEP && !seen_out_data[19]) begin
           steps_checked++;
           if (step_j > 0) begin
@@ -522,8 +556,12 @@ module witham_bts_tb;
       return;
     if (drove_in_valid && seen_in_ready)
       take_beat();
+    if (seen_out_valid && !drove_out_ready)
+      word_held = 1'b1;
     if (seen_out_valid && drove_out_ready)
       take_word();
+    if (!seen_out_valid || drove_out_ready)
+      word_held = 1'b0;
   endfunction
 
   // Check the return bus against the drive of two cycles before
@@ -632,7 +670,9 @@ module witham_bts_tb;
       if (cur_out_valid) begin
         if (word_check && check.expected.size() == 0)
           fail({"out_valid high with no word expected: ", describe(cur_out_data)});
-        else if (word_check && cur_out_data != check.expected[0])
+        if (word_check && check.expected.size() != 0)
+          check_reply(check.expected[0], cur_out_data, "presented");
+        if (word_check && check.expected.size() != 0 && cur_out_data != check.expected[0])
           fail({"presented word differs\n  expected ", describe(check.expected[0]),
                 "\n  seen     ", describe(cur_out_data)});
       end else if (cur_out_data != seen_out_data && !taking_hold) begin
@@ -977,7 +1017,14 @@ module witham_bts_tb;
     progress($sformatf("%s: both passes gave the same %0d words", label, size));
   endfunction
 
+  // Require a level mask case that a run is written to reach
+  function automatic void require_mask_case(int number);
+    if (mask_cases[number] == 0)
+      fail({"bench: no reply showed the level mask case ", case_name(number)});
+  endfunction
+
   task automatic finish_run();
+    string line;
     add_config(KIND_STATUS);
     wait_idle();
     ready_mode = READY_HIGH;
@@ -986,7 +1033,15 @@ module witham_bts_tb;
       fail("bench: planned and checked model states disagree");
     progress($sformatf("checked %0d words (%0d i-particles, %0d j-particles, %0d replies), %0d beats, %0d return bus cycles",
                        words_checked, i_checked, j_checked, replies_checked, beats_taken, rbus_checked));
-    if (words_checked == 0 || rbus_checked == 0)
+
+    // Report the level mask cases
+    line = $sformatf("level mask checked in %0d replies, cases:", replies_masked);
+    for (int number = 0; number < MODEL_CASES; number++)
+      line = {line, $sformatf(" %s=%0d", case_name(number), mask_cases[number])};
+    line = {line, $sformatf(" random_ready=%0d held_by_ready_low=%0d", mask_random_ready, mask_held)};
+    progress(line);
+
+    if (words_checked == 0 || rbus_checked == 0 || replies_masked == 0)
       fail("nothing was checked");
     if (!failed)
       $display("BENCH PASS");
@@ -1269,6 +1324,7 @@ module witham_bts_tb;
     void'(add_population(16, 12, 14));
     add_config(KIND_STEP);
     wait_idle();
+    require_mask_case(CASE_RESET_OCCUPIED);
     finish_run();
   endtask
 
@@ -1384,6 +1440,13 @@ module witham_bts_tb;
     add_config(KIND_STEP);
     wait_idle();
     clear_from_idle();
+
+    // Require every level mask case but a reset of occupied levels
+    for (int number = 0; number < MODEL_CASES; number++)
+      if (number != CASE_RESET_OCCUPIED)
+        require_mask_case(number);
+    if (mask_random_ready == 0 || mask_held == 0)
+      fail("bench: no level mask was checked under random ready or held by ready low");
     finish_run();
   endtask
 
@@ -1853,6 +1916,12 @@ module witham_bts_tb;
     wb_worst = 0;
     ready_cycles = 0;
     ready_high_cycles = 0;
+    for (int number = 0; number < MODEL_CASES; number++)
+      mask_cases[number] = 0;
+    mask_random_ready = 0;
+    mask_held = 0;
+    replies_masked = 0;
+    word_held = 1'b0;
 
     // Inputs at time zero
     rbus_mode = 0;

@@ -2,7 +2,7 @@
 # Level mask case guards on a bench that drops one case
 set -uo pipefail
 
-source_dir=${ECO_SOURCE:-build/eco/source}
+design=${LEVEL_MASK_DESIGN:-design.json}
 build=${LEVEL_MASK_SWEEP_DIR:-build/level_mask_sweep}
 out=${LEVEL_MASK_GUARDS_DIR:-build/level_mask_guards}
 parallel=4
@@ -10,7 +10,7 @@ started=$SECONDS
 
 # Share the sweep's build, whose bench copy takes +suppress_mask_case=NAME
 # and then leaves that case, or random_ready or held_by_ready_low, uncounted
-if ! ECO_SOURCE=$source_dir LEVEL_MASK_SWEEP_DIR=$build tests/sweep/level_mask_build.sh; then
+if ! LEVEL_MASK_DESIGN=$design LEVEL_MASK_SWEEP_DIR=$build tests/sweep/level_mask_build.sh; then
   echo "level-mask-guards: FAIL, no build of the bench copy"
   exit 1
 fi
@@ -18,16 +18,16 @@ simv=$build/obj/simv
 rm -rf "$out"
 mkdir -p "$out"
 
-# Take the errors and reset runs from the patched copy
+# Take the errors and reset runs from the design file
 plusargs() {
   python3 -c 'import json, sys
 runs = [r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if r.split()[0] == "+test=" + sys.argv[2]]
-print(runs[0] if runs else "")' "$source_dir/design.json" "$1"
+print(runs[0] if runs else "")' "$design" "$1"
 }
 errors_run=$(plusargs errors)
 reset_run=$(plusargs reset)
 if [ -z "$errors_run" ] || [ -z "$reset_run" ]; then
-  echo "level-mask-guards: FAIL, no errors or reset run in $source_dir/design.json"
+  echo "level-mask-guards: FAIL, no errors or reset run in $design"
   exit 1
 fi
 

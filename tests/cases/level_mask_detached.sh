@@ -1,23 +1,28 @@
 #!/bin/bash
-# Level mask checks on a patched copy with a wrong mask
+# Level mask checks on a copy with a wrong mask
 set -uo pipefail
 
-source_dir=${ECO_SOURCE:-build/eco/source}
+design=${LEVEL_MASK_DESIGN:-design.json}
 out=${LEVEL_MASK_DIR:-build/level_mask_detached}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-if [ ! -f "$source_dir/design.json" ]; then
-  echo "level-mask: FAIL, no patched copy in $source_dir (make eco-source)"
+if [ ! -f "$design" ]; then
+  echo "level-mask: FAIL, no $design"
   exit 1
 fi
 rm -rf "$out"
-mkdir -p "$out/rtl"
+mkdir -p "$out/rtl" "$out/tb"
 
-# Copy the patched RTL with its faults behind plusargs: the detached levels
-# left in the mask, the detached levels masked in every reply, and bit 58 set
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$source_dir/design.json")
-benches=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$source_dir/design.json")
+# Copy the RTL with its faults behind plusargs: the detached levels left in
+# the mask, the detached levels masked in every reply, and bit 58 set. Copy
+# the bench and the memory models beside it.
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+benches=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
+models="tb/sram_sp_512x64_model.sv tb/sram_tp_512x32_model.sv"
 for file in $files; do
-  cp "$file" "$out/rtl/"
+  cp "$file" "$out/rtl/" || exit 1
+done
+for file in $benches $models; do
+  cp "$file" "$out/tb/" || exit 1
 done
 if ! python3 - "$out/rtl/packet_decoder.sv" <<'PYTHON'
 import pathlib
@@ -50,13 +55,15 @@ fi
 # Build the bench on the copy with the project's memory models
 echo "level-mask: building in $out"
 copies=$(for file in $files; do echo "$out/rtl/$(basename "$file")"; done)
+model_copies=$(for file in $models; do echo "$out/tb/$(basename "$file")"; done)
+bench_copies=$(for file in $benches; do echo "$out/tb/$(basename "$file")"; done)
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module witham_bts_tb --Mdir "$out/obj" -o simv \
-  $copies "$source_dir/tb/sram_sp_512x64_model.sv" "$source_dir/tb/sram_tp_512x32_model.sv" \
+  $copies $model_copies \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  $benches > "$out/build.log" 2>&1; then
+  $bench_copies > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "level-mask: FAIL, the bench does not build"
   exit 1

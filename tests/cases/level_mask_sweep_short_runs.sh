@@ -2,20 +2,19 @@
 # Level mask sweep on the shortest bench run alone
 set -uo pipefail
 
-source_dir=${ECO_SOURCE:-build/eco/source}
+design=${LEVEL_MASK_DESIGN:-design.json}
 build=${LEVEL_MASK_SWEEP_DIR:-build/level_mask_sweep}
 out=$build/short_runs
-if [ ! -f "$source_dir/design.json" ]; then
-  echo "sweep-short-runs: FAIL, no patched copy in $source_dir (make eco-source)"
+if [ ! -f "$design" ]; then
+  echo "sweep-short-runs: FAIL, no $design"
   exit 1
 fi
 rm -rf "$out"
-mkdir -p "$out/source/tb"
+mkdir -p "$out"
 
-# Copy the patched copy's design.json with the return bus run alone, which
-# leaves low levels unfilled and detach bits untested
-cp "$source_dir"/tb/sram_*_model.sv "$out/source/tb/"
-if ! python3 - "$source_dir/design.json" "$out/source/design.json" <<'PYTHON'
+# Copy design.json with the return bus run alone, which leaves low levels
+# unfilled and detach bits untested
+if ! python3 - "$design" "$out/design.json" <<'PYTHON'
 import json
 import sys
 
@@ -31,7 +30,7 @@ fi
 
 # Expect the sweep to fail and to list level_occupied[0] stuck at 0 as surviving
 echo "sweep-short-runs: sweeping with +test=rbus +seed=2 alone"
-ECO_SOURCE=$out/source LEVEL_MASK_SWEEP_DIR=$build LEVEL_MASK_SWEEP_LOGS=$out \
+LEVEL_MASK_DESIGN=$out/design.json LEVEL_MASK_SWEEP_DIR=$build LEVEL_MASK_SWEEP_LOGS=$out \
   LEVEL_MASK_SWEEP_TABLE=$out/table.txt tests/sweep/level_mask_stuck_at.sh > "$out/sweep.log" 2>&1
 code=$?
 if [ "$code" != 0 ] && grep -q -E '^level_occupied +0 +0 +SURVIVES' "$out/table.txt" \

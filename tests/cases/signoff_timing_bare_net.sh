@@ -30,7 +30,7 @@ source flow/config.tcl
 source flow/session.tcl
 read_db $::env(SIGNOFF_TIMING_ODB)
 read_corners {slow fast}
-source eco/signoff_timing.tcl
+source flow/signoff_timing.tcl
 read_signoff_parasitics $::env(SIGNOFF_TIMING_RUN)
 EOF
 

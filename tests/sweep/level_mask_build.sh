@@ -2,11 +2,11 @@
 # Level mask fault build
 set -uo pipefail
 
-source_dir=${ECO_SOURCE:-build/eco/source}
+design=${LEVEL_MASK_DESIGN:-design.json}
 out=${LEVEL_MASK_SWEEP_DIR:-build/level_mask_sweep}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-if [ ! -f "$source_dir/design.json" ]; then
-  echo "level-mask-build: FAIL, no patched copy in $source_dir (make eco-source)"
+if [ ! -f "$design" ]; then
+  echo "level-mask-build: FAIL, no $design"
   exit 1
 fi
 mkdir -p "$out"
@@ -15,22 +15,24 @@ mkdir -p "$out"
 exec 9> "$out/build.lock"
 flock 9
 
-# Reuse the binary while the patched copy, this script and the tool are unchanged
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$source_dir/design.json") || exit 1
-benches=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$source_dir/design.json") || exit 1
-models="$source_dir/tb/sram_sp_512x64_model.sv $source_dir/tb/sram_tp_512x32_model.sv"
-stamp=$( { cat $files $benches $models "$0"; basename -a $files $benches; verilator --version; } | sha256sum | cut -d' ' -f1)
+# Reuse the binary while the RTL, the bench, this script and the tool are unchanged
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+benches=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
+models="tb/sram_sp_512x64_model.sv tb/sram_tp_512x32_model.sv"
+stamp=$( { cat $files $benches $models "$0"; basename -a $files $benches $models; verilator --version; } | sha256sum | cut -d' ' -f1)
 if [ -x "$out/obj/simv" ] && [ "$(cat "$out/build.sum" 2>/dev/null)" = "$stamp" ]; then
   echo "level-mask-build: reusing $out/obj/simv"
   exit 0
 fi
+
+# Copy the RTL, the bench and the memory models, so that faults go into copies
 rm -rf "$out/rtl" "$out/tb" "$out/obj" "$out/build.sum"
 mkdir -p "$out/rtl" "$out/tb"
 for file in $files; do
-  cp "$file" "$out/rtl/"
+  cp "$file" "$out/rtl/" || exit 1
 done
-for file in $benches; do
-  cp "$file" "$out/tb/"
+for file in $benches $models; do
+  cp "$file" "$out/tb/" || exit 1
 done
 
 # Put a stuck-at fault behind plusargs on either operand of the mask
@@ -121,13 +123,14 @@ fi
 # Build the bench on the copies with the project's memory models
 echo "level-mask-build: building in $out"
 copies=$(for file in $files; do echo "$out/rtl/$(basename "$file")"; done)
+model_copies=$(for file in $models; do echo "$out/tb/$(basename "$file")"; done)
 bench_copies=$(for file in $benches; do echo "$out/tb/$(basename "$file")"; done)
 start=$SECONDS
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module witham_bts_tb --Mdir "$out/obj" -o simv \
-  $copies $models \
+  $copies $model_copies \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   $bench_copies > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
