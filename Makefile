@@ -10,15 +10,15 @@ include scripts/function.mk
 
 .PHONY: test bench function early signoff
 
-# Continuous integration: function, placement, constraints, floorplan and own
-# checks
-TEST_STEPS := function place early check-floorplan check-four-state check-four-state-rtl \
-  check-selftest check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest
+# Continuous integration: function, placement, constraints, floorplan, die
+# and pins, and own checks
+TEST_STEPS := function place early check-floorplan check-pins-place check-pins-selftest check-four-state \
+  check-four-state-rtl check-selftest check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest
 TEST_JOBS := 3
 
-# Run three steps at a time, the sign-off bench first. Each spends
-# most of its time compiling one large bench file, so the placement and the
-# own checks fit beside them within 15 cores.
+# Run three steps at a time, the sign-off bench first. It spends most of its
+# time compiling one large bench file, so the placement and the own checks
+# fit beside it within 15 cores.
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS)
 
@@ -34,21 +34,23 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# Full build, its hand-off views, the own checks on its routed design and
-# views, and the whole sign-off run, recorded in runs/signoff.csv. Every part
-# runs, and any failing fails.
+# Full build, its hand-off views, the whole sign-off run, recorded in
+# runs/signoff.csv, and the own checks on the routed design and its views,
+# which read that run's parasitics, activity and slack. Every part runs, and
+# any failing fails.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory routed-checks || status=1; \
 	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory routed-checks || status=1; \
 	exit $$status
 
 # Own checks on the final database, netlist and views, each run even when one
 # before it fails
 .PHONY: routed-checks
-ROUTED_CHECKS := routed-floorplan routed-four-state check-scan-shift measure-routed check-measure-selftest \
-  check-views check-views-selftest
+ROUTED_CHECKS := routed-floorplan routed-four-state check-scan-shift check-pins-lef check-pins-lef-selftest \
+  measure-routed check-measure-selftest compare-slack check-compare-slack-selftest check-signoff-timing-selftest \
+  clock-estimate check-clock-estimate-selftest check-views check-views-selftest check-level-mask-selftest
 routed-checks:
 	@failed=""; \
 	for check in $(ROUTED_CHECKS); do \

@@ -460,6 +460,16 @@ then rounded to 324 rows of 3.78 um (1,224.72 um), the die is the core plus
 width is the die width less 10.56 um on each side, rounded down to the 0.48 um
 site (2,473.44 um).
 
+Release 2.0 is a new layout of the block. The occupied-level mask of release
+1.1, which was made as an ECO on the routed database of release 1.0, was
+merged into the RTL and the testbench for that layout, because the chip asked
+for a new layout with the 1.1 function at the same outline and pins. The RTL
+of release 2.0 is frozen at commit ``6f16c84``, the commit of that merge. The
+die and every pin stay as in release 1.1: the floorplan no longer sizes the
+die from the cell area but reads the die, the core and each pin's layer and
+rectangle from a table taken from the floorplan of release 1.1, and reports
+the starting utilization that results (53.15% on the merged netlist).
+
 Pins sit on their interface's edge on Metal3: the packet input, return bus
 exit, clock, reset and scan on the west, the particle output and return bus
 entry on the east. Signals use Metal1 to Metal5. The grid uses Metal5 straps
