@@ -65,11 +65,16 @@ proc branch_mean {branch} {
 # Report each branch's sinks and arrivals into a file
 proc report_branches {branches path} {
   set channel [open $path w]
-  puts $channel [format "%-80s %5s %7s %7s %7s" branch sinks min mean max]
+  puts $channel [format "%-80s %5s %7s %7s %7s %7s" branch sinks min mean max gate]
   foreach key [lsort [dict keys $branches]] {
     set arrivals [dict get $branches $key arrivals]
-    puts $channel [format "%-80s %5d %7.3f %7.3f %7.3f" $key [llength $arrivals] \
-      [tcl::mathfunc::min {*}$arrivals] [branch_mean [dict get $branches $key]] [tcl::mathfunc::max {*}$arrivals]]
+    set gate ""
+    if {[lindex $key 0] eq "gate"} {
+      set root [lindex [dict get $branches $key roots] 0]
+      set gate [format %.3f [get_property [get_pins [[$root getInst] getName]/CLK] arrival_max_rise]]
+    }
+    puts $channel [format "%-80s %5d %7.3f %7.3f %7.3f %7s" $key [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [branch_mean [dict get $branches $key]] [tcl::mathfunc::max {*}$arrivals] $gate]
   }
   close $channel
 }
@@ -85,4 +90,61 @@ proc register_quantile {branches quantile} {
   set arrivals [lsort -real $arrivals]
   set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   return [list [lindex $arrivals [expr {int($quantile * ([llength $arrivals] - 1))}]] $spread]
+}
+
+# Delay each branch that arrives early against a target, the given quantile
+# of the register arrivals, by whole buffers ahead of its own pins, about
+# 0.13 ns each and at most four a branch. Branches later than the target are
+# left as they are and listed.
+proc balance_branches {quantile prefix report {placement_estimate 0}} {
+  # Legalize first: insert_buffer places each buffer on the detailed
+  # placer's grid, and stopped with a floating-point exception in a session
+  # that had not yet built it
+  detailed_placement
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branches [clock_branches]
+  report_branches $branches $report
+  lassign [register_quantile $branches $quantile] target spread
+  set count 0
+  set late 0
+
+  # Insert on placement estimates where the wires are globally routed. With
+  # global-route parasitics each insert_buffer routed the changed nets again,
+  # about two seconds a buffer; the caller routes them all once after.
+  if {$placement_estimate} {
+    estimate_parasitics -placement
+  }
+  dict for {key branch} $branches {
+    set mean [branch_mean $branch]
+    if {$mean > $target + 0.065} {
+      puts [format "clock balance: %s late at %.3f ns" $key $mean]
+      incr late
+    }
+    set buffers [expr {min(4, round(($target - $mean) / 0.13))}]
+    if {$buffers < 1} continue
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach root [dict get $branch roots] {
+      lappend pins [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
+      lassign [$root getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+    for {set n 0} {$n < $buffers} {incr n} {
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${prefix}_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts [format "clock balance: register spread %.3f ns, target %.3f ns, %d buffers added, %d branches late" \
+    $spread $target $count $late]
+  return $count
 }

@@ -5,7 +5,7 @@ set design witham_bts
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/witham_bts"}]
 set report_dir $build_dir/reports
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Read the RTL list from the design description
 package require json

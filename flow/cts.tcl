@@ -5,33 +5,33 @@ source flow/session.tcl
 set_thread_count $thread_count
 load_stage $build_dir/3_place.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 
-# Build one tree from clk, with leaf clusters inside the kit's fanout limit of 8.
-# Dummy loads are left out, because the tree builder finds no layout master
-# for its dummy inverter here and stops (CTS-0118).
+# Build one tree from clk, with leaf clusters inside the kit's fanout limit
+# of 8 and buffers 100 um apart. Dummy loads are left out, because the tree
+# builder finds no layout master for its dummy inverter here and stops
+# (CTS-0118). With clock gates and memory clock pins on leaves of their own
+# (-macro_clustering_max_diameter 60) and buffers 200 um apart, the sinks
+# spread over 1.88 ns at global route, with 200 um alone over 1.03 ns, and
+# with these settings over 0.59 ns (runs A1 to A3, runs/clock_forms.rst).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -balance_levels \
-  -dont_use_dummy_load
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -dont_use_dummy_load
 repair_clock_nets
 source flow/clock_split.tcl
 global_connect
 detailed_placement
 
-# Balance the branches on the propagated tree, then read the constraints
-# again, so that port budgets count from the balanced tree
-set ::clock_tree_built 1
-read_flow_constraints
-source flow/clock_balance.tcl
-read_flow_constraints
-estimate_parasitics -placement
+# Read the constraints again on the propagated tree, so that port budgets
+# count from its registers, and report the branches
+source flow/clock_branches.tcl
+estimate_port_budgets -placement
+report_branches [clock_branches] $report_dir/cts_clock_branches.txt
 
 # Repair setup, then hold with both corners loaded
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 check_placement
-estimate_parasitics -placement
+estimate_port_budgets -placement
 
 write_stage $build_dir/4_cts.odb
 

@@ -3,7 +3,7 @@
 source flow/config.tcl
 source flow/session.tcl
 set_thread_count $thread_count
-load_stage $build_dir/5_skew.odb {slow fast}
+load_stage $build_dir/5_touch.odb {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
 file mkdir $build_dir/final
@@ -18,6 +18,7 @@ write_verilog -remove_cells $filler_cells $build_dir/final/$design.v
 extract_corners $build_dir/final/parasitics
 file copy -force $build_dir/final/parasitics/nominal.spef $build_dir/final/$design.spef
 report_stage final
+report_endpoint_slack $report_dir/final_endpoint_slack.tsv
 
 # Report the clock branches and the skew on the worst paths
 source flow/clock_branches.tcl

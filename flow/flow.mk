@@ -5,13 +5,15 @@ export BUILD_DIR := $(FLOW_BUILD)
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_COMMON := flow/config.tcl flow/session.tcl
+FLOW_COMMON := flow/config.tcl flow/session.tcl flow/signoff_timing.tcl
 FLOW_SDC := constraints/witham_bts_func.sdc constraints/witham_bts_shift.sdc
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(FLOW_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(FLOW_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-OPENROAD_RUN = openroad -no_init -threads 8 -exit
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD_RUN = openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # Run a tool into a stage log, and on failure show its tail and drop the target
 # $(call flow_run,STAGE,COMMAND)
@@ -36,7 +38,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco touch skew final views flow-clean
+.PHONY: synth synth-lanes2 floorplan place place-check place-early cts route eco touch final views flow-clean
 .PHONY: flow-force
 
 synth: $(FLOW_BUILD)/synth/witham_bts.v
@@ -47,7 +49,6 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 touch: $(FLOW_BUILD)/5_touch.odb
-skew: $(FLOW_BUILD)/5_skew.odb
 final: $(FLOW_BUILD)/final/witham_bts.gds
 
 # Synthesis, with three lanes for the layout and two for counting
@@ -65,7 +66,7 @@ $(FLOW_BUILD)/synth_lanes2/witham_bts.v: $(FLOW_STAMPS)/synth_lanes2.sum
 
 # Floorplan, scan flops and power grid
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_STAMPS)/synth.sum)
+	$(call flow_stamp,$(FLOW_COMMON) flow/floorplan.tcl flow/pins.tsv $(FLOW_STAMPS)/synth.sum)
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum | $(FLOW_BUILD)/synth/witham_bts.v
 	$(call flow_run,2_1_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
@@ -84,7 +85,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/grid.sum | $(FLOW_BUILD)/2_2_scan.
 
 # Placement, scan stitching and repair, then the checks that CI holds it to
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/grid.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl flow/stitch.tcl flow/picture.py $(FLOW_STAMPS)/grid.sum)
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl flow/port_trees.tcl flow/stitch.tcl flow/picture.py $(FLOW_STAMPS)/grid.sum)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.sum | $(FLOW_BUILD)/2_floorplan.odb
 	$(call flow_run,3_place,$(OPENROAD_RUN) flow/place.tcl)
@@ -106,44 +107,51 @@ place-early: $(FLOW_BUILD)/3_place.odb
 
 # Clock tree and its repair
 $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/place.sum)
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_split.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/place.sum)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sum | $(FLOW_BUILD)/3_place.odb
 	$(call flow_run,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
 
 # Routing with antenna repair
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl $(FLOW_STAMPS)/cts.sum)
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl flow/clock_branches.tcl flow/clock_rc.tcl $(FLOW_STAMPS)/cts.sum)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route.sum | $(FLOW_BUILD)/4_cts.odb
 	$(call flow_run,5_route,$(OPENROAD_RUN) flow/route.tcl)
 
-# Repair on the extracted routed wires
-$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/eco.tcl $(FLOW_STAMPS)/route.sum)
+# Extraction of each routed stage in a session of its own, then two rounds
+# of repair on the extracted wires, each rerouting only the nets it changed
+$(FLOW_STAMPS)/route_rc.sum: $(FLOW_STAMPS)/route.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/signoff_timing.tcl flow/extract.tcl $(FLOW_STAMPS)/route.sum)
 
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_route.odb
-	$(call flow_run,5_eco,$(OPENROAD_RUN) flow/eco.tcl)
+$(FLOW_BUILD)/5_route_parasitics/slow.spef: $(FLOW_STAMPS)/route_rc.sum | $(FLOW_BUILD)/5_route.odb
+	$(call flow_run,5_route_rc,env EXTRACT_STAGE=5_route $(OPENROAD_RUN) flow/extract.tcl)
 
-# Second routed repair round, with more setup margin
-$(FLOW_STAMPS)/touch.sum: $(FLOW_STAMPS)/eco.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/touch.tcl $(FLOW_STAMPS)/eco.sum)
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route_rc.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/signoff_timing.tcl flow/eco.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/route_rc.sum,0.25 0.03)
 
-$(FLOW_BUILD)/5_touch.odb: $(FLOW_STAMPS)/touch.sum | $(FLOW_BUILD)/5_eco.odb
-	$(call flow_run,5_touch,$(OPENROAD_RUN) flow/touch.tcl)
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_BUILD)/5_route_parasitics/slow.spef
+	$(call flow_run,5_eco,env ECO_INPUT=5_route ECO_OUTPUT=5_eco ECO_SETUP_MARGIN=0.25 ECO_HOLD_MARGIN=0.03 \
+	  $(OPENROAD_RUN) flow/eco.tcl)
+
+$(FLOW_STAMPS)/eco_rc.sum: $(FLOW_STAMPS)/eco.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/signoff_timing.tcl flow/extract.tcl $(FLOW_STAMPS)/eco.sum)
+
+$(FLOW_BUILD)/5_eco_parasitics/slow.spef: $(FLOW_STAMPS)/eco_rc.sum | $(FLOW_BUILD)/5_eco.odb
+	$(call flow_run,5_eco_rc,env EXTRACT_STAGE=5_eco $(OPENROAD_RUN) flow/extract.tcl)
+
+$(FLOW_STAMPS)/touch.sum: $(FLOW_STAMPS)/eco_rc.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/signoff_timing.tcl flow/eco.tcl $(FLOW_STAMPS)/eco_rc.sum,0.25 0.025)
+
+$(FLOW_BUILD)/5_touch.odb: $(FLOW_STAMPS)/touch.sum | $(FLOW_BUILD)/5_eco_parasitics/slow.spef
+	$(call flow_run,5_touch,env ECO_INPUT=5_eco ECO_OUTPUT=5_touch ECO_SETUP_MARGIN=0.25 ECO_HOLD_MARGIN=0.025 \
+	  $(OPENROAD_RUN) flow/eco.tcl)
 
 # Final database and GDS
-# Useful skew on the routed database, then a full reroute
-$(FLOW_STAMPS)/skew.sum: $(FLOW_STAMPS)/touch.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/skew.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/touch.sum)
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/touch.sum flow-force
+	$(call flow_stamp,$(FLOW_COMMON) flow/signoff_timing.tcl flow/finish.tcl flow/clock_branches.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/touch.sum)
 
-$(FLOW_BUILD)/5_skew.odb: $(FLOW_STAMPS)/skew.sum | $(FLOW_BUILD)/5_touch.odb
-	$(call flow_run,5_skew,$(OPENROAD_RUN) flow/skew.tcl)
-
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/skew.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) flow/finish.tcl flow/clock_branches.tcl flow/gds.py flow/picture.py $(FLOW_STAMPS)/skew.sum)
-
-$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_skew.odb
+$(FLOW_BUILD)/final/witham_bts.gds: $(FLOW_STAMPS)/final.sum | $(FLOW_BUILD)/5_touch.odb
 	$(call flow_run,6_finish,$(OPENROAD_RUN) flow/finish.tcl)
 	$(call flow_run,6_gds,klayout -zz -r flow/gds.py -rd routed=$(FLOW_BUILD)/final/witham_bts.def \
 	  -rd gds=$@ -rd platform=$(FLOW_PLATFORM) -rd lefs="$(FLOW_LEFS)" \

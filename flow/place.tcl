@@ -42,8 +42,18 @@ foreach flop $captures {
 # Stitch the scan chains by placement
 source flow/stitch.tcl
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports, then give the stall net a tree by position, and the
+# clock gates' test enables a tree of their own apart from the scan flops'.
+# The scan flops' enables keep the fanout tree of repair_design: a tree by
+# position on all 4,166 of them (run U3) took 4.4 ns from scan_en to the
+# farthest capture flop at global route, 0.44 ns short.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+source flow/port_trees.tcl
+build_port_tree [stall_net out_ready] stall_tree sg13g2_buf_4
+set gate_enables [split_gate_enables scan_en sg13g2_buf_8]
+build_port_tree $gate_enables scan_gate_tree sg13g2_buf_4
+
+# Repair slew, capacitance and fanout
 repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement

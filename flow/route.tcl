@@ -14,7 +14,26 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_congestion.rpt
+estimate_port_budgets -global_routing
+source flow/clock_branches.tcl
+report_branches [clock_branches] $report_dir/route_clock_branches.txt
+
+# Balance the clock branches on the global routes, with the clock wires
+# priced as extraction prices them (flow/clock_rc.tcl), against the 95%
+# quantile of the register arrivals, then route globally again with the new
+# buffers. On release 1.0's tree these estimates put 297 of 299 branch means
+# within 50 ps of the routed ones once their common shift was taken out.
+source flow/clock_rc.tcl
 estimate_parasitics -global_routing
+balance_branches 0.95 route_clock_balance $report_dir/route_clock_branches_rc.txt 1
+detailed_placement
+source $platform_dir/setRC.tcl
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_congestion.rpt
+source flow/clock_rc.tcl
+estimate_parasitics -global_routing
+report_branches [clock_branches] $report_dir/route_clock_branches_balanced.txt
+source $platform_dir/setRC.tcl
+estimate_port_budgets -global_routing
 
 # Repair with global-route parasitics, then reroute what changed. Setup is
 # repaired by sizing only, because rebuffering here strung 36 single-load
@@ -25,10 +44,11 @@ global_route -start_incremental
 repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "sizeup,swap"
 repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_port_budgets -global_routing
+report_stage route_global
 
 # Protect long gate nets with diodes
 repair_antennas -iterations 5 -ratio_margin 20

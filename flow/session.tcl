@@ -73,24 +73,24 @@ proc floorplan_regions {} {
     east_region [list $east_x $core_yMin $core_xMax $core_yMax]]
 }
 
-# Extract the routed wires and annotate each corner. Sign-off times the slow
-# corner with maximum RC and the fast one with minimum RC, about 11% either
-# side of the extraction rules. adjust_rc scales the values in place, so the
-# fast factor is taken relative to the slow one, and the wires must not be
-# extracted again in the same session.
+# Extract the routed wires and time them as sign-off does: capacitance
+# scaled by corner, and the port budgets read again on the extracted wires,
+# since the constraints pick their reference register on the arrivals at the
+# moment that they are read (runs/flow_signoff_gap.rst). Write the database
+# first, because extraction drops the router's patches.
+source flow/signoff_timing.tcl
 proc extract_corners {folder} {
-  file mkdir $folder
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $folder/nominal.spef
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-  write_spef $folder/slow.spef
-  set factor [expr {0.89 / 1.11}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $folder/fast.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $folder/$corner.spef
-  }
+  extract_signoff_corners $folder
+  read_port_budgets
+  set_max_transition $::flow_max_transition [current_design]
+}
+
+# Estimate the wires and read the port budgets again on the estimate
+proc estimate_port_budgets {args} {
+  estimate_parasitics {*}$args
+  set ::clock_tree_built 1
+  read_flow_constraints
+  estimate_parasitics {*}$args
 }
 
 # Report slack, the worst paths and the electrical misses of a stage
@@ -155,6 +155,22 @@ proc report_path_skew {path count} {
       [expr {$launch eq "" ? "port" : [format %.3f $launch]}] \
       [expr {$capture eq "" ? "port" : [format %.3f $capture]}] \
       $skew [get_full_name $start] [get_full_name $finish]]
+  }
+  close $channel
+}
+
+# Write each endpoint's worst setup slack at the slow corner and worst hold
+# slack at the fast corner, with its startpoint, down to a bound, in the
+# form of sign-off's timing table, so that the two can be compared port
+# group by port group
+proc report_endpoint_slack {path} {
+  set channel [open $path w]
+  foreach {delay corner bound} {max slow 2.0 min fast 0.5} {
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $bound] {
+      puts $channel [format "slack\t%s\t%s\t%.6f\t%s\t%s" $delay $corner [get_property $end slack] \
+        [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
+    }
   }
   close $channel
 }
