@@ -7,6 +7,11 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Name the round's new cells and nets after the stage without its number:
+# a Verilog name cannot begin with a digit, and write_verilog does not escape
+# one (run Z1's netlist stopped sign-off's parser at 5_touch_xor_buffer_0)
+set prefix [regsub {^[0-9]+_} $output ""]
 load_stage $build_dir/$input.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
@@ -55,7 +60,7 @@ puts "eco: non-default rule taken off $rules nets"
 # asks for it with the quantile of the register arrivals to aim at
 if {[info exists ::env(ECO_CLOCK_QUANTILE)]} {
   source flow/clock_branches.tcl
-  balance_branches $::env(ECO_CLOCK_QUANTILE) ${output}_clock_balance $report_dir/${output}_clock_branches_before.txt
+  balance_branches $::env(ECO_CLOCK_QUANTILE) ${prefix}_clock_balance $report_dir/${output}_clock_branches_before.txt
 }
 
 # Buffer the slow XOR outputs on the worst paths. The kit has one size of
@@ -77,8 +82,8 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set buffered 0
 dict for {name driver} $slow_drivers {
   set net [$driver getNet]
-  set buffer [odb::dbInst_create $block $buffer_master ${output}_xor_buffer_$buffered]
-  set short [odb::dbNet_create $block ${output}_xor_buffer_net_$buffered]
+  set buffer [odb::dbInst_create $block $buffer_master ${prefix}_xor_buffer_$buffered]
+  set short [odb::dbNet_create $block ${prefix}_xor_buffer_net_$buffered]
   $driver disconnect
   $driver connect $short
   [$buffer findITerm A] connect $short
