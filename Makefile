@@ -67,8 +67,11 @@ routed-floorplan: $(FLOW_BUILD)/final/witham_bts.gds
 routed-four-state: $(FLOW_BUILD)/final/witham_bts.gds
 	NETLIST=$(FLOW_BUILD)/final/witham_bts.v FOUR_STATE_DIR=build/four_state_final scripts/four_state.sh
 
-# Layout pictures for the README, from the final stage's picture of the GDS
+# Layout pictures for the README, from the final stage's picture of the GDS,
+# and the routed clock tree drawn from the final database
 .PHONY: pictures
 pictures: $(FLOW_BUILD)/final/witham_bts.gds
 	cp $(FLOW_BUILD)/reports/final.png runs/layout_routed.png
 	convert runs/layout_routed.png -resize 480x240 runs/layout_small.png
+	CLOCK_PICTURE_ODB=$(FLOW_BUILD)/final/witham_bts.odb CLOCK_PICTURE=runs/clock_tree.png \
+	  openroad -python -no_init -exit scripts/clock_picture.py

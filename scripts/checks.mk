@@ -144,12 +144,14 @@ check-pins-lef-selftest: $(PINS_LEF)
 
 # Clock estimates of the tree against its routed, extracted wires, net by
 # net and branch by branch, one session for the estimates and one for the
-# routed tree, both at the slow corner
+# routed tree, both at the slow corner. By default both read the final
+# database, whose tree the route stage balanced after 4_cts.odb, and the
+# estimates price the clock wires as the route stage's balancing does.
 CLOCK_ESTIMATE_DIR ?= build/clock_estimate
-CLOCK_ESTIMATE_CTS_ODB ?= $(FLOW_BUILD)/4_cts.odb
+CLOCK_ESTIMATE_CTS_ODB ?= $(FLOW_BUILD)/final/witham_bts.odb
 CLOCK_ESTIMATE_ROUTED_ODB ?= $(FLOW_BUILD)/final/witham_bts.odb
 CLOCK_ESTIMATE_SPEF ?= $(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef
-CLOCK_ESTIMATE_RC ?=
+CLOCK_ESTIMATE_RC ?= flow/clock_rc.tcl
 CLOCK_ESTIMATE_RUN = CLOCK_ESTIMATE_RC=$(CLOCK_ESTIMATE_RC) CLOCK_ESTIMATE_DIR=$(CLOCK_ESTIMATE_DIR) CLOCK_ESTIMATE_CTS_ODB=$(CLOCK_ESTIMATE_CTS_ODB) \
   CLOCK_ESTIMATE_ROUTED_ODB=$(CLOCK_ESTIMATE_ROUTED_ODB) CLOCK_ESTIMATE_SPEF=$(CLOCK_ESTIMATE_SPEF) \
   openroad -no_init -threads 4 -exit scripts/clock_estimate.tcl

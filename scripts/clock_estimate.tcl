@@ -412,7 +412,19 @@ if {$step eq "estimate"} {
   set placement_branches [branch_means]
   puts "clock estimate: placement estimate timed"
 
-  # Route globally as the route stage does
+  # Route globally as the route stage does. A routed database loses its
+  # signal wires first: with them kept, the global-route estimate of 1.0's
+  # final database put every branch 0.6 ns early.
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  if {$dropped} {
+    puts "clock estimate: wires of $dropped routed nets dropped before global routing"
+  }
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4 0.15
