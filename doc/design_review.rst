@@ -311,7 +311,169 @@ level-mask`` on S10's database, and run N6, the sign-off of M6, at commit
      - ``make test`` runs its independent steps side by side with pinned
        thread counts, and the README gives each step's time.
      - the README's CI table, timed from a clean clone with an empty HOME
-     - open until a clean-clone time within the aim is recorded
+     - closed: ``.ci/run`` took 19 min 14 s in a clean clone of ``f2a816d``
+       with an empty HOME (run Q6)
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block with release 1.1's function merged
+into the RTL, at 1.1's die and pins, with a new clock tree and flow timing
+that agrees with sign-off. Its cases were worked through against the
+request for the new layout, and the request itself was reviewed once before
+the work began (rows R20-1 to R20-5). The statuses below come from the
+commit that records them in the README, with the runs that they name
+(``runs/runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - NL-1
+     - The merged RTL differs from the patched copy that release 1.1 was
+       tested and signed off on: a hunk lost, applied twice or applied to the
+       wrong place gives a layout whose function 1.1 never had.
+     - high
+     - The ``rtl/`` and ``tb/`` parts of the patch are applied without fuzz,
+       and ``tb/`` must equal the locked bench.
+     - ``diff -r`` of ``rtl/`` and ``tb/`` against the patched copy that
+       ``make eco-source`` makes in a clean clone of ``f2a816d``; synthesis
+       of that copy against 2.0's; the bench, the mask's stuck-at sweep and
+       its tests on the merged design; ``signoff lock``
+     - closed: every file equal, the two synthesized netlists byte for byte
+       equal, 12 of 12 bench runs, 63 of 64 faults caught as in 1.1, lock
+       passes
+   * - NL-2
+     - The clock gates take their clock 0.6 to 0.9 ns before their
+       registers, and the ``out_ready`` and ``scan_en`` budgets count from
+       the registers' mean, so the paths into the gates' enables keep what
+       is left of the cycle: 1.0 signed off at +0.128 and +0.096 ns.
+       Cloning the gates would shorten the early clock but add each clone to
+       both trees.
+     - high
+     - The stall net and the gates' test enables get trees by position of
+       their own, apart from the 4,166 scan flops' enables
+       (``flow/port_trees.tcl``). After the clock tree the gates' enables
+       had +1.091 ns from ``out_ready`` and +0.716 ns from ``scan_en`` at
+       placement estimates, more than a clone could add, so no gate is
+       cloned.
+     - runs U3 and A1 (``runs/clock_forms.rst``); the slack of each port
+       group at sign-off (``runs/flow_signoff_slack.txt``)
+     - closed for the budgets: at sign-off of run S20 the ``out_ready``
+       group has +0.270 ns and the ``scan_en`` group +0.258 ns; 13 of the 30
+       gates lie within their derived bounds, the other 17 up to 0.28 ns over
+   * - NL-3
+     - A clock form judged on estimates that the routed wires do not keep
+       repeats 1.0, whose balancing held 0.26 ns on placement estimates and
+       0.64 ns routed.
+     - high
+     - ``scripts/clock_estimate.tcl`` traced 1.0's estimates net by net:
+       tree nets that cross memory row y detour through the west column,
+       which the placement estimate cannot see, and the global route priced
+       Metal5 at half its extracted capacitance. ``flow/clock_rc.tcl``
+       prices the clock wires as extraction does, and the route stage
+       balances on global routes timed with it.
+     - ``runs/clock_estimate_1_0.txt`` and ``runs/clock_estimate_1_0_rc.txt``
+       (1.0); ``runs/clock_estimate.txt`` (2.0's routed tree, written by
+       ``make signoff``)
+     - open: on run Z1 the balanced global-route estimate spread 0.285 ns
+       and the routed tree 0.327 ns, 274 of 296 branch means within 50 ps
+       after a common shift of 0.126 ns; sign-off's skew is 0.311 ns, above
+       the target of 0.30 ns
+   * - NL-4
+     - The floorplan sizes the die from the cell area and spreads each pin
+       group between the macro rows, so a few hundred um2 more logic or a
+       moved row moves the die and every pin that the chip has placed.
+     - high
+     - The die, the core and every pin come from ``flow/pins.tsv``,
+       generated from the floorplan of a clean build of ``f2a816d``, and
+       the floorplan stops if the starting utilization leaves 53% by half a
+       point.
+     - ``make check-pins-place`` in CI and ``make check-pins-lef`` in
+       ``make signoff``, each with four negative tests (a pin moved one
+       track, a grown die, an unreadable line, a missing input)
+     - closed: 813 of 813 pins and the die equal on the placed database;
+       53.15% starting utilization; each negative test fails the check
+   * - NL-5
+     - The flow times the port paths about 0.11 ns kinder than sign-off
+       (``runs/flow_signoff_gap.rst``), so every stage repairs against the
+       wrong figure.
+     - high
+     - Each routed stage is extracted in a session of its own with
+       sign-off's capacitance scale, and the port budgets are read again on
+       the extracted wires and after every estimate.
+     - ``make compare-slack``: the flow's final slack of the whole design
+       and of each port group against sign-off's, within 10 ps, with a
+       negative test that shifts one group by 20 ps
+     - closed on run S20: the whole design and every compared port group
+       within 0.6 ps of sign-off at both corners (13 compared); the groups
+       with more than 2 ns of setup were not compared
+   * - NL-6
+     - 1,091 hold cells in 1.1 (17,814 um2) cost area and power, and most
+       of them were placed against a hold margin of 0.05 ns on estimates.
+     - medium
+     - Hold margins of 0.02 ns at the tree and at global route and 0.03 and
+       0.025 ns in the two routed rounds, on timing that equals sign-off's.
+     - ``make measure-routed``: hold cells by class (SRAM inputs, return
+       bus, functional, scan shift), against 1.1's total
+     - open: 983 cells in S20 (SRAM inputs 849, return bus 9, functional 9,
+       scan shift 116), against the target of 600; the SRAM inputs' share
+       was not yet traced
+   * - R20-1
+     - Clock forms judged at global route repeat 1.0's error: 0.43 ns there
+       became 0.64 ns once routed, never traced.
+     - high
+     - The estimate was traced against 1.0's routed arrivals first and
+       priced to agree (NL-3). Forms were judged at global route only once
+       the corrected estimate put 297 of 299 of 1.0's branch means within
+       50 ps of the routed ones after their common shift.
+     - as NL-3
+     - open, as NL-3: the estimate held on Z1 and Z2, and the tree is not
+       yet within the target
+   * - R20-2
+     - A fixed 0.40 ns bound on the clock gates cannot be met by a gate
+       that clocks about 76 registers under a fanout limit of 8.
+     - medium
+     - Each gate's bound is its own delay plus its registers' buffer levels,
+       ceil(log8(count)), at 0.175 ns a level, the slow corner's delay of
+       the tree's ``sg13g2_buf_16`` driving eight loads; cloning was decided
+       against the two port trees (NL-2).
+     - ``make measure-routed``, gate by gate
+     - closed for the method: every gate is reported against its bound
+       in ``runs/routed_measurements.txt``; 13 of 30 within it in S20
+   * - R20-3
+     - About 980 um2 more logic rounds the core up a row and gives a die
+       outside the locked goal, and the pins follow the macro rows.
+     - high
+     - As NL-4. The merged netlist's cell area at the floorplan equals
+       1.1's (558,884 um2), so the rounding was not met, and the table
+       holds whatever the logic grows to.
+     - as NL-4
+     - closed, as NL-4
+   * - R20-4
+     - The job's targets as sign-off goals would leave 2.0 SIGNOFF OPEN on a
+       stretch miss, and hold cells, gate arrivals and clock wire are not
+       sign-off figures at all.
+     - medium
+     - The targets are judged by ``scripts/measure_routed.tcl``, which lists
+       a missed target without failing and fails only when it cannot
+       measure. Sign-off holds the locked limits.
+     - ``make measure-routed`` and its negative tests
+     - closed: the targets are rows of ``runs/routed_measurements.txt``
+   * - R20-5
+     - Before-and-after breakdowns of power and hold cells for 1.1 would
+       need a rebuild of ``f2a816d`` of about three hours.
+     - low
+     - 1.1's recorded totals are the before; only the floorplan of
+       ``f2a816d`` was rebuilt, for the pin table.
+     - the README's targets table
+     - closed
 
 One further finding, on the 3% static IR drop limit, was not taken. The limit
 is the block's own, measured from its TopMetal1 supply pins, and the chip

@@ -465,7 +465,7 @@ order, the clock tree and every cell of 1.0 stay where they were. Keep
 statement (815 pins, 913 port shapes, 1,099 obstructions, run M6,
 ``runs/level_mask_abstract_check.txt``).
 
-``make views-level-mask`` writes the 1.1 views into
+At commit ``f2a816d``, ``make views-level-mask`` writes the 1.1 views into
 ``build/witham_bts_eco/views`` in the same way and with the same names as
 1.0's. Use them in place of 1.0's other views, because the GDS, netlist,
 SPEF and Liberty models hold the 181 cells that the ECO added. The views check
@@ -482,6 +482,22 @@ block's clock nets, it sees default spacing on them.
 The ECO changes no path among the block's worst: run N6 signed it off with
 setup +0.095 ns and hold +0.024 ns, against +0.096 and +0.025 ns in S10,
 and the figures below are otherwise those of 1.0.
+
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is a new layout of the block with the function of release 1.1,
+now in the RTL, for the chip's next tape-out. It is not released yet. The
+die (2,494.80 by 1,247.40 um), every pin's position, layer and shape, and the
+pin order stay exactly as in 1.1: the floorplan reads them from a table taken
+from 1.1's floorplan, and a check holds the placed design and the hand-off
+LEF to that table. Everything inside the outline is new, so when 2.0 is
+released, replace every view of 1.1, the LEF abstract too: its obstructions
+may differ, while its die and pins do not. ``make views`` writes the 2.0
+views into ``build/witham_bts/views`` with the same names as before. The
+clock tree no longer carries a non-default rule after the first routed
+repair round, as in 1.1. The figures below are 1.0's and 1.1's until 2.0 is
+released.
 
 Figures
 -------

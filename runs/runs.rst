@@ -56,6 +56,17 @@ L11    C11 under ``--release``      signoff  +0.095      0.000     +0.024    n/a
 D11    M6's GDS, extra DRC rules    drc      n/a         n/a       n/a       n/a          stopped   n/a         release 1.1
 Q5     CI steps, one by one         test     n/a         n/a       n/a       n/a          n/a       530,999     README
 Q6     CI steps, three at a time    test     n/a         n/a       n/a       n/a          n/a       530,999     README
+U1     output flops at their pins   place    -0.668      -0.707    n/a       0            n/a       530,655     clock forms
+U2     U1, adds in a region         place    -0.103      -0.200    n/a       0            n/a       530,655     clock forms
+U3     output register by timing    place    +0.042      0.000     n/a       0            n/a       530,655     clock forms
+U4     U3, scan enables by repair   place    +0.035      0.000     n/a       0            n/a       530,655     clock forms
+A1     U3, 200 um, own gate leaves  groute   n/a         n/a       n/a       n/a          n/a       530,655     clock forms
+A2     U4, 200 um, gates clustered  groute   n/a         n/a       n/a       n/a          n/a       530,655     clock forms
+A3     U4, 100 um, balanced at grt  groute   n/a         n/a       n/a       n/a          n/a       530,655     clock forms
+Z1     U4, A3, two routed rounds    touch    +0.124      0.000     +0.029    n/a          0 router  530,655     clock forms
+S20    Z1 under ``make signoff``    signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     README
+Z2     Z1 with three more fixes     touch    +0.185      0.000     +0.027    n/a          0 router  530,655     clock forms
+Q7     CI at ``6bd05b5``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -102,4 +113,18 @@ kit's extra DRC rules, latch-up among them, on M6's GDS on one core. All
 four are recorded in ``runs/release_1_1.rst``. Q5 timed each step of
 ``make test`` in a clean clone of ``c607600``, and Q6 timed ``.ci/run`` in
 a clean clone of ``f2a816d``; both are given in the README.
+
+The runs of release 2.0 start from the merged RTL at ``6f16c84`` and the
+floorplan of ``flow/pins.tsv``. U1 to U4 are placements and A1 to A3 clock
+forms judged at global route, recorded in ``runs/clock_forms.rst``: the
+flow's figures for U runs are at placement with ideal clocks, and the A runs
+are compared by clock spread. Z1 is ``make final`` at ``9c4daaa`` in the
+working build, from the placement and route of ``6bd05b5``, whose inputs the
+later commit left unchanged, to the two routed repair rounds and the final
+database; its figures are the flow's, timed as sign-off times them. S20 is ``make signoff``
+on Z1's build at ``396fb87``: the views, the whole sign-off run and the own
+routed checks. Z2 is a second layout from synthesis in a build folder of its
+own with a flow that is not committed, described in the same record.
+Q7 timed ``.ci/run`` in a clean clone of ``6bd05b5``; it is given in the
+README.
 

@@ -7,14 +7,24 @@ active particles and then every particle, predicted to that time, to the force
 pipelines on its east side. It also carries their 193-bit result return bus
 from east to west through exactly two register stages. The block is one flat
 hard macro, `witham_bts`, in IHP SG13G2, for 117.5 MHz (8.51 ns) at the slow
-corner. Release 1.1 adds the occupied-level mask to every status reply, as an
-ECO on release 1.0's signed-off layout that keeps its outline, pins and
-abstract.
+corner. Release 1.1 added the occupied-level mask to every status reply, as
+an ECO on release 1.0's signed-off layout. Release 2.0, in progress at this
+commit, is a new layout of the block with that function merged into the RTL,
+at 1.1's outline and pins, with a redesigned clock tree and flow timing that
+agrees with sign-off.
 
 ![Routed design](runs/layout_small.png)
 
-The picture is release 1.0's routed layout. Release 1.1's, with the ECO's
-cells marked, is `runs/level_mask_layout.png`.
+The picture is the routed layout of run Z1, release 2.0's first layout, which
+is not released (`runs/layout_routed.png` at full size). Its routed clock
+tree, drawn from the final database with the clock gates in orange and the
+clock buffers in black, is below; the memories are grey.
+
+![Clock tree of run Z1](runs/clock_tree.png)
+
+Release 1.0's routed layout is `runs/layout_routed.png` at commit `aacd7a7`,
+and release 1.1's, with the ECO's cells marked, is
+`runs/level_mask_layout.png`.
 
 ## Releases
 
@@ -22,10 +32,19 @@ cells marked, is `runs/level_mask_layout.png`.
 |---|---|---|---|---|
 | 1.0 | `aacd7a7` | the first release of the block | S10 (`make signoff` in a clean clone), L10 (`--release`), B10 (a second clean clone, identical databases), C10 (rebuilt from synthesis in the clean clone of 1.1's release commit, identical databases, SIGNOFF PASS) | every view |
 | 1.1 | `f2a816d` | the occupied-level mask in bits 79:64 of every status reply, as an ECO on 1.0's final routed database | C11 (`make signoff` in one clean clone of `f2a816d`, after C10), L11 (`--release` on C11's files) | the GDS, the netlist, the SPEF and the Liberty models; the LEF abstract is unchanged |
+| 2.0 | not released | a new layout: the 1.1 function in the RTL (frozen at `6f16c84`), 1.1's die and pins from a table, a clock tree balanced on global routes, flow timing equal to sign-off's | see Release 2.0 below | every view when released; the abstract's obstructions may change, its die and pins do not |
+
+Each release is rebuilt from its own commit: clone it, make `build/` a link
+to an empty folder, and run `make signoff`. The locked bench is now 1.1's,
+merged into `tb/` at `6f16c84`, while `aacd7a7` and `f2a816d` carry 1.0's
+`tb/` (1.1 applied its bench changes to a copy). `signoff lock` and the
+`lock` item of a sign-off run therefore fail on a rebuild of either commit,
+where runs C10, C11 and L11 gave SIGNOFF PASS before the bench was locked.
+No file of those commits is changed.
 
 ## Targets and results
 
-Both releases are signed off and released. Release 1.0 is commit
+Releases 1.0 and 1.1 are signed off and released. Release 2.0 is not. Release 1.0 is commit
 `aacd7a7` (runs S10 and L10). Release 1.1 is commit `f2a816d`: in one
 clean clone of it with an empty build folder, `make signoff` built 1.0 from
 synthesis and signed it off (C10), built the ECO and signed it off (C11),
@@ -33,6 +52,50 @@ with every own routed check passing on both, and `signoff run
 signoff/witham_bts_level_mask.toml --release` gave SIGNOFF PASS (L11). The
 record is `runs/release_1_1.rst`. The 1.1 figures below come from C11 and
 L11 at commit `f2a816d` unless the row names another run.
+
+### Release 2.0, in progress
+
+Release 2.0 is built by `make final` at this commit from the merged RTL. The
+floorplan reads 1.1's die, core and pins from `flow/pins.tsv`; the placement
+gives the stall net and the clock gates' test enables trees by position of
+their own; the clock tree is the tree builder's tree of 1.0, balanced on
+global routes with the clock wires priced as extraction prices them; every
+routed stage is timed as sign-off times it; two routed repair rounds reroute
+only the nets they change. The placements and clock forms tried, and the
+trace of 1.0's clock estimates that decided how to judge them, are in
+`runs/clock_forms.rst`.
+
+Run Z1 is that build, `make final` in the working build folder at commit
+`9c4daaa`, and run S20 is `make signoff` on it at commit `396fb87`: the views,
+the whole sign-off run, and the own routed checks, which read S20's
+parasitics, activity and slack. Neither was made from a clean clone, and
+2.0 has had no release run. The figures below come from S20 and its own
+routed checks (`runs/routed_measurements.txt`) unless the row names
+another run; 1.1's are its recorded totals (C11, L11).
+
+| Target | Bound | 1.1 | 2.0 | Run |
+|---|---|---|---|---|
+| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`tb/pending` still holds its locked row) | S20 |
+| Setup at the slow corner, sign-off | at least +0.20 ns (job target) | +0.095 ns | +0.124 ns, missed: the final adds of lanes y and z into `out_data[127]` and `out_data[191]` | S20 |
+| Hold at every corner and mode | at least +0.020 ns | +0.024 ns | +0.029 ns (func and shift, fast) | S20 |
+| Hold cells | at most 600 | 1,091, 17,814 um2 | 983, 16,050 um2, missed: SRAM inputs 849, return bus 9, functional 9, scan shift 116 | S20 |
+| Power, sustained workload, typical | at most 84.0 mW | 87.09 mW | 87.45 mW (sign-off), missed; the measurement's 87.15 mW splits into clock network 32.40, registers 23.79, logic 13.09, macros 17.86 | S20 |
+| Clock skew, registers and macro clock pins, slow | at most 0.30 ns | 0.640 ns | 0.311 ns (sign-off and measurement), missed by 11 ps; insertion 2.134 to 2.445 ns, mean 2.295 | S20 |
+| Clock gates within their derived bounds | each of 30 | about 0.9 ns early (lane gates) | 13 of 30; the other 17 from 0.01 to 0.28 ns over their bounds, the gates 0.48 to 0.87 ns early | S20 |
+| Longest clock net | at most 800 um | 2,341 um | 2,332 um (`clknet_1_0_2_clk`, a net of the gates' and memories' tree across row y), missed | S20 |
+| Clock wire and buffers | reported | 155.3 mm, 1,648 nets, 1,617 buffers | 154.0 mm, 1,747 nets, 1,716 buffers (484 of them balancing at global route) | S20 |
+| Synthesized cells | within 2% of 34,875 | 34,875 | 34,823 (-0.15%) | S20 |
+| Flow slack against sign-off's | within 10 ps, whole design and each port group | flow 0.11 ns kinder on the port paths | within 0.6 ps on the whole design and every compared group at both corners (setup +0.1237 against +0.1237 ns, hold +0.0286 against +0.0286 ns); groups with more than 2 ns of setup not compared | S20, `runs/flow_signoff_slack.txt` |
+| Die and pins | equal to `flow/pins.tsv` | | 813 of 813 pins and the die equal, on the placed database (CI) and the LEF | S20 |
+| Starting utilization | within half a point of 53% | 53.15% | 53.15% | Z1 |
+| Port skew, clock slew | sign-off's clocks check | 0.427 ns, 71 ps | 0.160 ns, 72 ps | S20 |
+| DRC (main rules), LVS, IR drop | no marker, clean, 3% | 0, clean, 0.061% | 0, clean, 0.086% | S20 |
+| Throughput, mutants, coverage | as 1.1 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | S20 |
+
+The missed targets are listed under the open items below with what limits
+each. Run Z2, a second layout with three further fixes, reached 0.298 ns of
+skew and +0.185 ns of setup in the flow's report but left 154 slew misses
+of the flow's own limit and was not signed off (`runs/clock_forms.rst`).
 
 ### Release 1.0
 
@@ -56,11 +119,11 @@ frozen at commit `e158450`.
 | Port skew and clock slew | sign-off's clocks check | port skew 0.427 ns (at most 0.5), clock slew 71 ps (at most 150) | S10 |
 | DRC, the kit's main rules | no marker | 0 markers, 590 rules; extra rules and density not run | S10 |
 | LVS | clean | 0 opens, 0 shorts, 0 port faults | S10 |
-| `out_ready` to the macro enables, slow | 0 ns | +0.225 ns | S10, `runs/routed_measurements.txt` |
-| `out_ready` to the clock-gate enables, slow | 0 ns | +0.121 ns | S10, `runs/routed_measurements.txt` |
-| Return bus register stages | exactly two | 2 on all 193 bits | S10, `runs/routed_measurements.txt` |
+| `out_ready` to the macro enables, slow | 0 ns | +0.225 ns | S10, `runs/routed_measurements.txt` at `aacd7a7` |
+| `out_ready` to the clock-gate enables, slow | 0 ns | +0.121 ns | S10, `runs/routed_measurements.txt` at `aacd7a7` |
+| Return bus register stages | exactly two | 2 on all 193 bits | S10, `runs/routed_measurements.txt` at `aacd7a7` |
 | Standard cells | about 32,000 | 33,290 logic cells, 34,832 in all (synthesized) | S10 |
-| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die (3,112,014 um2), 53.15% | S10, `runs/routed_floorplan_check.txt` |
+| Outline | 2:1 at 53% starting utilization | 2,494.80 x 1,247.40 um die (3,112,014 um2), 53.15% | S10, `runs/routed_floorplan_check.txt` at `aacd7a7` |
 | Scan chains | 8, balanced within one flop | 6 x 521 and 2 x 520, all 4,166 flops, shift passes | S10 |
 | Channel density after repair, placed | at most 60% | 46.4% (A), 46.1% (B) | F6 |
 | Hold cells | reported | 1,091 cells, 17,814 um2 (S9: 1,185 and 19,349) | S10 |
@@ -70,7 +133,7 @@ frozen at commit `e158450`.
 | Line and branch coverage | sign-off's bars | 98.9% and 97.2% | S10 |
 | Power, sustained workload | reported | 87.08 mW at the typical corner, `test=workload` | S10 |
 | Static IR drop | 3% per rail | 0.061% (VDD), 0.060% (VSS), ideal supplies at the TopMetal1 pins | S10 |
-| Hand-off views | accepted by `make check-views` | 34 of 34 checks, chip-level slack within 20.3 ps (setup) and 13.9 ps (hold) of flat timing | S10, `runs/routed_views_check.txt` |
+| Hand-off views | accepted by `make check-views` | 34 of 34 checks, chip-level slack within 20.3 ps (setup) and 13.9 ps (hold) of flat timing | S10, `runs/routed_views_check.txt` at `aacd7a7` |
 | Repeatable build | identical databases | two clean clones: every database and the routed DEF identical, the GDS geometry identical | T10, B10, `runs/clean_closure.rst` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the kit's extra DRC rules left out | S10 |
 | Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the record compared within its bars | L10 |
@@ -79,9 +142,9 @@ frozen at commit `e158450`.
 
 Release 1.1 puts the occupied-level mask into bits 79:64 of every status
 reply: bit 64 + L is 1 when level L holds a particle after the answered
-packet, and a level that the answered `STEP` detached reads zero. 1.0's RTL,
-bench, constraints and flow are unchanged, so make still rebuilds 1.0's
-database from them. The RTL and bench changes
+packet, and a level that the answered `STEP` detached reads zero. At its
+commit `f2a816d`, 1.0's RTL, bench, constraints and flow are unchanged, so
+make rebuilds 1.0's database from them there. The RTL and bench changes
 are the patch `eco/level_mask.patch`, which make applies to a copy in
 `build/eco/source`. The ECO stages (`eco/layout.mk`) start from 1.0's final
 database, copy the changed registers' input cones from the patched netlist,
@@ -117,9 +180,14 @@ netlist and views are identical to M6's.
 
 ## RTL freeze
 
-The RTL is frozen at commit `e158450`, the last commit that changed `rtl/`.
-A later RTL change needs a reason from a report, a review finding or a failing
-test, written in its commit message. The outline follows from it:
+The RTL of release 2.0 is frozen at commit `6f16c84`, which merged the
+occupied-level mask of release 1.1 into `rtl/` and `tb/` because the chip
+asked for a new layout with the 1.1 function at the same outline and pins
+(the specification's RTL freeze section). The RTL of releases 1.0 and 1.1 was
+frozen at `e158450`. A later RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit message.
+
+The outline was derived at the first freeze from the synthesized netlist:
 
 | Quantity | Value |
 |---|---|
@@ -132,101 +200,115 @@ test, written in its commit message. The outline follows from it:
 | Die (core plus 10.56 um east and west, 11.34 um north and south) | 2,494.80 x 1,247.40 um |
 | Starting utilization, 1,610,149 / 3,029,271 um2 | 53.15% |
 
-The floorplan step computes these from the synthesized netlist
-(`flow/floorplan.tcl`), and the specification's RTL freeze section gives the
-derivation. The locked limits hold the die area to 3,111,900 to
-3,112,100 um2.
+At `aacd7a7` and `f2a816d` the floorplan step computed these from the
+synthesized netlist. From release 2.0 on, it reads the die, the core and
+every pin's layer and rectangle from `flow/pins.tsv`, which
+`scripts/pin_table.tcl` wrote from the floorplan database of a clean build of
+`f2a816d` (identical to 1.0's), and stops if the starting utilization leaves
+53% by more than half a point. The merged netlist has 34,830 synthesized
+cells and the same cell area at the floorplan, 558,884 um2, so the
+utilization is again 53.15% and the macros stand where they stood. The
+locked limits hold the die area to 3,111,900 to 3,112,100 um2.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration and review documents; the
-RTL, frozen at `e158450`; the reference model and bench, with coverage and
-mutants in CI, and the project's own memory models; the flow from synthesis
-to GDS with two routed repair stages and a useful-skew stage; the hand-off
-views with standalone constraints (`make views`) and their acceptance check
-(`make check-views`); the scan-shift simulation of the eight chains, the
-floorplan check and the four-state check, run in CI on the placed design and
-by `make signoff` on the routed one; the routed measurements in
-`runs/routed_measurements.txt`. `make signoff` from a clean clone (S10)
-gave SIGNOFF PASS, with the kit's extra DRC rules left out (below).
-Release 1.1: the patch, its bench in CI, the ECO stages, the 1.1 views with
-the comparison of their abstract against 1.0's, the release runs from one
-clean clone of `f2a816d` (C10 and C11 SIGNOFF PASS with all own routed
-checks passing, L11 `--release` SIGNOFF PASS), the review rows ECO-1 to
-ECO-6, the picture of the ECO's cells, the mask's stuck-at sweep and the
-guards of the bench's `errors` and `reset` runs seen to fail. CI's time is
-19 min 14 s (Q6), within the aim, which closes row ECO-6.
+At this commit releases 1.0 (`aacd7a7`) and 1.1 (`f2a816d`) are released
+and signed off, and release 2.0 is in progress and not signed off.
 
-Open, and what was not checked:
+Closed for 2.0: the merged RTL and bench (`6f16c84`), equal file for file to
+1.1's patched copy, with byte-identical synthesized netlists, the locked bench
+and `signoff lock` passing; the mask's sweep, guards and wrong-mask test and
+the two-lane bench moved to the merged design; the die and pin table with its
+check in CI and in `make signoff`, seen to fail on a moved pin; the sign-off
+timing in the flow; the trace of 1.0's clock estimates and the clock wire
+pricing that makes them agree; the trees of the stall net and the gates' test
+enables; the routed measurement of the job targets; the comparison of the
+flow's slack with sign-off's; the review rows NL-1 to NL-6 and R20-1 to R20-5
+(`doc/design_review.rst`), with the statuses given there.
 
-- Setup at the slow corner passes by 0.096 ns, short of the 0.20 ns that a
-  full detailed reroute has moved single paths by. The worst paths are the
-  port budgets of `scan_en` and `out_ready` into the lane clock gates, whose
-  clock arrives about 0.9 ns before their registers'. Balancing the clock
-  branches after the tree narrowed their spread on placement estimates
-  (0.48 to 0.26 ns) but not once routed (0.64 ns over registers and macros
-  at slow, against 0.58 ns in S9).
-- 1.0's flow reads the port paths about 0.11 ns better than sign-off does.
-  The cause is traced in `runs/flow_signoff_gap.rst`: the constraints pick
-  the port budgets' reference register at the mean clock arrival when they
-  are read, and every stage reads them before extraction, where on S10's
-  database that register's clock was 0.11 ns early; sign-off also scales
-  only capacitance. The ECO stages time as sign-off does
-  (`eco/signoff_timing.tcl`, within 0.3 ps of sign-off on S10). 1.0's flow is
-  left as it is, because every stage of 1.0 hashes it, and its fix waits for
-  a new layout of the block.
-- The 1.1 layout, like 1.0's, was checked with the kit's main DRC rules only
-  in its sign-off runs. Run D11 ran the kit's extra rules, latch-up among them, on M6's GDS
-  on one core (`--only drc`, `decks.extra_rules = true`, `runs/release_1_1.rst`).
-  The sign-off command ran the whole extra deck as one KLayout process, which
-  had not ended after 5 h 19 min and was stopped, so no part of it ended and
-  the main and well rules queued behind it did not start. The latch-up rules,
-  and the other extra rules, are not checked on 1.1.
-- The 1.1 change had no review by anyone outside the work that made it. Its
-  cases are the rows ECO-1 to ECO-6 of `doc/design_review.rst`. Row ECO-6
-  reads open there, as it was written at `f2a816d` before Q6 ran.
-- The final adds and the output register are not placed from the data flow;
-  the useful-skew stage takes the output register's clock later instead.
-- The kit's extra DRC rule set is left out of the whole sign-off runs
-  (`decks.extra_rules = false`), as a release run leaves it out above
-  10,000 cells, and it was not run on S10's layout. A run with `--only drc`
-  on T9's layout, with patience for ten hours, is described in
-  `runs/clean_closure.rst`: the main rules and five of the six extra parts
-  ended with no marker, and the latch-up part (LU.c and LU.c1) had not ended
-  after 4 h 43 min and was stopped. The latch-up rules are not checked.
+Open for 2.0, with what limits each:
+
+- 2.0 is not released. No clean clone of one commit has run `make signoff`,
+  `signoff run --release` has not run, and `tb/pending` still holds its
+  locked row `*`, which S20 did not need: every check passed.
+- Setup is +0.124 ns at sign-off, short of the +0.20 ns target. The worst
+  paths are the final adds of lanes y and z, from the position memories'
+  capture flops through a carry chain of about 5.6 ns at the slow corner
+  into the output register. The port budgets that limited 1.1 now have
+  +0.270 ns (`out_ready`) and +0.258 ns (`scan_en`). Placing the output
+  register beside its pins made the adds worse (runs U1, U2), so the
+  useful-skew stage of 1.0 is gone and nothing stands in for it yet.
+- Clock skew is 0.311 ns, 11 ps above the 0.30 ns target, and the longest
+  clock net is 2,332 um against 800 um. The tree builder's tree still has
+  nets that cross memory row y round the west column
+  (`clknet_1_0_2_clk`, the gates' and memories' tree), and the branches
+  under them arrive early routed. Run Z2 balanced once more on routed wires
+  and reached 0.298 ns, but was not signed off. A tree with its own trunk
+  for each channel was not built.
+- 13 of the 30 clock gates lie within their derived bounds; the other 17
+  are 0.01 to 0.28 ns over, the capture-position gates, the walker's gate and
+  the output register's gate the most.
+- Hold cells are 983 (16,050 um2) against the target of 600; 849 of them
+  delay SRAM inputs, whose macro clock pins the balancing leaves late
+  against their data's launch flops. This was not traced.
+- Power is 87.45 mW at sign-off against the target of 84.0 mW. The clock
+  network takes 32.40 mW, as in 1.0: the 484 balancing buffers replace 1.0's
+  384 and the tree has 1,716 buffers against 1,617.
+- The three targets above that three well-founded attempts have not yet
+  met are not in `signoff/pending`: only one layout of 2.0 was signed off,
+  and the attempts so far are the forms and runs of `runs/clock_forms.rst`.
+- The hand-off views of Z1 passed the views check (34 of 34) but are not
+  released, and `doc/integration.rst`'s figures are still 1.0's and 1.1's.
+
+Open from 1.0 and 1.1, and what was not checked:
+
+- The kit's extra DRC rules, latch-up among them, did not end in two tries
+  on this die. Run D11 ran them on M6's GDS on one core (`--only drc`,
+  `decks.extra_rules = true`, `runs/release_1_1.rst`): the sign-off command
+  ran the whole extra deck as one KLayout process, which had not ended after
+  5 h 19 min and was stopped, so no part of it ended. A run on T9's layout
+  (`runs/clean_closure.rst`) ended the main rules and five of the six extra
+  parts with no marker, and the latch-up part had not ended after 4 h 43 min.
+  The whole sign-off runs leave the extra rules out
+  (`decks.extra_rules = false`), as a release run does above 10,000 cells.
+  The latch-up rules, and on 1.1 the other extra rules, are not checked.
 - The kit's density rules were not run, and the block has no metal fill.
-- S10's clone took a later commit before `make signoff`, as above, so S10
-  is not a build of one commit from an empty folder. C10 is: it built
-  1.0's unchanged files from synthesis in a clean clone of `f2a816d`, and
-  every stage database, the final DEF and the netlist matched S10's byte
-  for byte, the GDS all but its dates.
-- Mutant 19 survives and is equivalent: the lane's `s1_low_2a[2]` stuck at
-  1 can never change a result, because no other addend of `s2_sum` has a
-  bit below bit 8, so forcing bit 2 sets only bit 2 of the sum, which is
-  below the 15 bits that are dropped. Mutants 91 and 108 are caught by the
-  single-port memory model's write-through flag, which holds the block to
+- The 1.1 change had no review by anyone outside the work that made it, and
+  neither has the 2.0 work. Their cases are the rows ECO-1 to ECO-6, NL-1 to
+  NL-6 and R20-1 to R20-5 of `doc/design_review.rst`.
+- S10's clone took a later commit before `make signoff`, so S10 is not a
+  build of one commit from an empty folder. C10 is: it built 1.0's unchanged
+  files from synthesis in a clean clone of `f2a816d`, and every stage
+  database, the final DEF and the netlist matched S10's byte for byte, the
+  GDS all but its dates.
+- In 1.1's runs mutant 19 survived and was argued equivalent: the lane's
+  `s1_low_2a[2]` stuck at 1 can never change a result, because no other
+  addend of `s2_sum` has a bit below bit 8. On the merged design the sign-off
+  command proved mutants 19 and 25 equivalent itself and drew others, and 30
+  of 30 and 20 of 20 in control were caught. Mutants 91 and 108 are caught by
+  the single-port memory model's write-through flag, which holds the block to
   its own interface rule; the macro's datasheet allows write-through.
 - The mask's stuck-at sweep (`make sweep-level-mask`, outside CI, into
   `runs/level_mask_stuck_at.txt`) catches 63 of the 64 faults on the mask's
-  operands. `detach_mask[15]` stuck at 1 survives and is unreachable: it can
-  clear bit 79 only in a reply loaded while `step_walk` is high, which is
-  only the closing reply of an accepted `STEP`, and every such `STEP`
-  detaches an occupied level 15. A particle joins level L at block time T
-  only when the level's next time is T + step(L), and T moves only to the
-  nearest next time of an occupied level, so an occupied level is always 1
-  to step(L) ahead of T. For level 15 that distance is 1, the smallest that
-  any level can have, so the scan detaches it. `SET_TIME` is taken only with
-  no valid particle, when every level is empty. In test mode the acceptance
-  read returns a held word and, by reading only, a long sequence of
-  write-backs could leave level 15 occupied and not detached; the packet
-  ports have no function in test mode and a reset must follow it, so this
-  was not simulated.
-- The per-case guards of the patched bench's `errors` and `reset` runs
-  (`make check-level-mask-guards`, outside CI) were each seen to fail by
-  leaving their case out of the count in a copy of the bench, not by
-  removing the case's stimulus, because every run starts with a reset and
-  a reply. The bench's general guard, that some reply was checked at all,
-  was not seen to fail.
+  operands, on the merged design as on 1.1's patched copy. `detach_mask[15]`
+  stuck at 1 survives and is unreachable: it can clear bit 79 only in a reply
+  loaded while `step_walk` is high, which is only the closing reply of an
+  accepted `STEP`, and every such `STEP` detaches an occupied level 15. A
+  particle joins level L at block time T only when the level's next time is
+  T + step(L), and T moves only to the nearest next time of an occupied
+  level, so an occupied level is always 1 to step(L) ahead of T. For level 15
+  that distance is 1, the smallest that any level can have, so the scan
+  detaches it. `SET_TIME` is taken only with no valid particle, when every
+  level is empty. In test mode the acceptance read returns a held word and,
+  by reading only, a long sequence of write-backs could leave level 15
+  occupied and not detached; the packet ports have no function in test mode
+  and a reset must follow it, so this was not simulated.
+- The per-case guards of the bench's `errors` and `reset` runs (`make
+  check-level-mask-guards`, outside CI) were each seen to fail by leaving
+  their case out of the count in a copy of the bench, not by removing the
+  case's stimulus, because every run starts with a reset and a reply. The
+  bench's general guard, that some reply was checked at all, was not seen
+  to fail.
 - The typical-corner model has no sign-off behind it and is an estimate. The
   chip-level timing of `make check-views` uses only the block's own wrapper,
   not a chip.
@@ -243,67 +325,43 @@ The test command, which CI runs:
     make test
 
 It runs `signoff run signoff/witham_bts.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with its
-checks (`make place`), `signoff run --early` on the placed database, and the
-project's own checks (`check-floorplan`, `check-four-state`,
-`check-four-state-rtl`, `check-selftest`, the scan-shift simulation on the
-placed netlist with its negative tests, and the memory models' negative test
-`check-memory-model-selftest`), and the bench of release 1.1 on the patched
-copy (`make bench-level-mask`, `--only lock,design,bench` on the ECO's
-configuration). Make runs three steps at a time, the two sign-off benches first, with every step's thread
-count fixed (`TEST_JOBS` in the Makefile).
+lock,design,bench,coverage,mutants` on the merged RTL and the locked bench,
+the flow through placement with its checks (`make place`), `signoff run
+--early` on the placed database, and the project's own checks
+(`check-floorplan`, `check-pins-place` and `check-pins-selftest` on the die
+and pins, `check-four-state`, `check-four-state-rtl`, `check-selftest`, the
+scan-shift simulation on the placed netlist with its negative tests, and the
+memory models' negative test `check-memory-model-selftest`). Make runs three
+steps at a time, the sign-off bench first, with every step's thread count
+fixed (`TEST_JOBS` in the Makefile).
 
-Each step of `make test`, one after another, took the time below in a clean
-clone of commit `c607600` with an empty HOME (run Q5), beside the latch-up
-run on one core, other simulation builds and, from its 35th minute, the
-first stages of the release run. The two sign-off benches spend
-most of their time compiling one large bench file each.
-
-| Step | Time (s) |
-|---|---|
-| `function` (bench, coverage and mutants of 1.0) | 777 |
-| `place` (synthesis to placement, with its two timing checks) | 467 |
-| `early` | 80 |
-| `check-floorplan` | 7 |
-| `check-four-state` | 9 |
-| `check-four-state-rtl` | 1 |
-| `check-selftest` | 17 |
-| `check-scan-shift-place` | 96 |
-| `check-scan-shift-selftest` | 213 |
-| `check-memory-model-selftest` | 267 |
-| `bench-level-mask` (bench of 1.1) | 921 |
-| whole, one step after another | 2,855 |
-
-With the steps three at a time, `.ci/run` in a clean clone of commit
-`f2a816d` with an empty HOME took 19 min 14 s (run Q6, 1,154 s), beside the
-first stages of the 1.1 release run and the latch-up run. The benches took
-902 s (1.0) and 834 s (1.1) there, and the placement and the own checks ran
-one after another in the third slot. Every step was kept, and no simulation
-of the project's own checks is built twice: each compiles a different
-netlist or RTL copy. Before, CI took 47 min 9 s at `17f7308`.
+`.ci/run` in a clean clone of commit `6bd05b5` with an empty HOME took
+16 min 30 s (run Q7, 990 s), at a lower priority (`nice -n 5`) beside the
+route stage of run Z1 on eight threads. Before, with 1.0's and 1.1's benches
+both in CI, it took 19 min 14 s (Q6 at `f2a816d`). The 1.1 bench is now the
+one bench, so CI compiles one large bench file where it compiled two.
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
 views and standalone constraints in `build/witham_bts/views`), `make
 check-views` (the views' acceptance check, into
-`runs/routed_views_check.txt`), `make signoff` (the flow, the views, the own
-checks on the routed design and its views, which write `runs/routed_*.txt`,
-and the whole sign-off run, recorded in `runs/signoff.csv`), `make pictures`
-(the README's layout pictures from the final GDS, resized with ImageMagick's
-`convert`), `make bench` (the bench alone), `make bench-lanes2` (the bench on
-a copy of the RTL with two lanes), `make check-collision-selftest` (the
-collision assertion seen to fail). For release 1.1: `make eco-source` (the
-patched copy), `make level-mask` (the ECO to GDS in `build/witham_bts_eco`),
-`make views-level-mask` (its views), `make routed-checks-level-mask` (its own
-routed checks, into `runs/level_mask_*.txt`), `make function-level-mask`
-(coverage and mutants on the patched copy), `make bench-lanes2-level-mask`,
-`make sweep-level-mask` (the mask's stuck-at sweep, into
+`runs/routed_views_check.txt`), `make signoff` (the flow, the views, the
+whole sign-off run, recorded in `runs/signoff.csv`, then the own checks on the
+routed design and its views, which read that run's parasitics, activity and
+slack and write `runs/routed_*.txt`, `runs/flow_signoff_slack.txt` and
+`runs/clock_estimate.txt`), `make measure-routed` (the routed measurements
+with the job targets of 2.0), `make compare-slack` (the flow's final slack
+against sign-off's), `make clock-estimate` (the clock estimates against the
+routed wires, net by net), `make check-pins-lef` (the abstract's die and pins
+against the table), `make pictures` (the README's layout pictures from the
+final GDS, resized with ImageMagick's `convert`), `make bench` (the bench
+alone), `make bench-lanes2` (the bench on a copy of the RTL with two lanes),
+`make check-collision-selftest` (the collision assertion seen to fail), `make
+sweep-level-mask` (the mask's stuck-at sweep, into
 `runs/level_mask_stuck_at.txt`, with `make check-level-mask-sweep-selftest`),
 `make check-level-mask-guards` (the bench's case guards seen to fail) and
-`make picture-level-mask` (the 1.1 layout with the ECO's cells marked, into
-`runs/level_mask_layout.png`, with `make check-picture-selftest`).
-`make signoff` also builds and signs off release 1.1 after 1.0. Make
-`build/` a link to a scratch folder; every stage is redone when the content
-of its inputs changes.
+`make check-level-mask-selftest` (the bench seen to fail on a wrong mask).
+Make `build/` a link to a scratch folder; every stage is redone when the
+content of its inputs changes.
 
 ## Layout of the repository
 
@@ -312,8 +370,7 @@ of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and testbench |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Tcl flow library and its make rules |
-| `eco/` | release 1.1: the patch, the ECO stages and their make rules |
+| `flow/` | Tcl flow library, its make rules, and the table of the die and pins |
 | `scripts/`, `tests/cases/`, `tests/sweep/` | own checks, their negative tests, and the mask's fault sweep |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, review table |
