@@ -423,8 +423,10 @@ commit that records them in the README, with the runs that they name
      - ``make measure-routed``: hold cells by class (SRAM inputs, return
        bus, functional, scan shift), against 1.1's total
      - open: 983 cells in S20 (SRAM inputs 849, return bus 9, functional 9,
-       scan shift 116), against the target of 600; the SRAM inputs' share
-       was not yet traced
+       scan shift 116), against the target of 600; the SRAM inputs' cells
+       answer the macros' hold time (0.11 to 0.41 ns on ``A_DIN`` in the
+       kit's fast Liberty), with their clock pins inside the registers'
+       spread
    * - R20-1
      - Clock forms judged at global route repeat 1.0's error: 0.43 ns there
        became 0.64 ns once routed, never traced.

@@ -67,6 +67,7 @@ Z1     U4, A3, two routed rounds    touch    +0.124      0.000     +0.029    n/a
 S20    Z1 under ``make signoff``    signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     README
 Z2     Z1 with three more fixes     touch    +0.185      0.000     +0.027    n/a          0 router  530,655     clock forms
 Q7     CI at ``6bd05b5``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
+Q8     CI at ``07a9909``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -125,6 +126,6 @@ database; its figures are the flow's, timed as sign-off times them. S20 is ``mak
 on Z1's build at ``396fb87``: the views, the whole sign-off run and the own
 routed checks. Z2 is a second layout from synthesis in a build folder of its
 own with a flow that is not committed, described in the same record.
-Q7 timed ``.ci/run`` in a clean clone of ``6bd05b5``; it is given in the
-README.
+Q7 and Q8 timed ``.ci/run`` in clean clones of ``6bd05b5`` and ``07a9909``;
+they are given in the README.
 

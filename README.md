@@ -249,8 +249,11 @@ Open for 2.0, with what limits each:
   are 0.01 to 0.28 ns over, the capture-position gates, the walker's gate and
   the output register's gate the most.
 - Hold cells are 983 (16,050 um2) against the target of 600; 849 of them
-  delay SRAM inputs, whose macro clock pins the balancing leaves late
-  against their data's launch flops. This was not traced.
+  delay SRAM inputs. The memories' clock pins arrive at 2.35 to 2.50 ns,
+  inside the registers' spread, and the kit's fast Liberty asks 0.11 to
+  0.41 ns of hold on `A_DIN`, so the cells answer the macros' own hold time.
+  Clocking the memories earlier would trade them against the memory-enable
+  budget from `out_ready` (+0.270 ns); that was not tried.
 - Power is 87.45 mW at sign-off against the target of 84.0 mW. The clock
   network takes 32.40 mW, as in 1.0: the 484 balancing buffers replace 1.0's
   384 and the tree has 1,716 buffers against 1,617.
@@ -335,9 +338,11 @@ memory models' negative test `check-memory-model-selftest`). Make runs three
 steps at a time, the sign-off bench first, with every step's thread count
 fixed (`TEST_JOBS` in the Makefile).
 
-`.ci/run` in a clean clone of commit `6bd05b5` with an empty HOME took
-16 min 30 s (run Q7, 990 s), at a lower priority (`nice -n 5`) beside the
-route stage of run Z1 on eight threads. Before, with 1.0's and 1.1's benches
+`.ci/run` in a clean clone of commit `07a9909`, whose files for CI are
+this commit's, with an empty HOME took 13 min 49 s (run Q8, 829 s) on an
+otherwise idle machine. In a clean clone of `6bd05b5` it took 16 min 30 s
+(run Q7, 990 s), at a lower priority (`nice -n 5`) beside the route stage of
+run Z1 on eight threads. Before, with 1.0's and 1.1's benches
 both in CI, it took 19 min 14 s (Q6 at `f2a816d`). The 1.1 bench is now the
 one bench, so CI compiles one large bench file where it compiled two.
 
