@@ -75,7 +75,7 @@ another run; 1.1's are its recorded totals (C11, L11).
 
 | Target | Bound | 1.1 | 2.0 | Run |
 |---|---|---|---|---|
-| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`tb/pending` still holds its locked row) | S20 |
+| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with `tb/pending`'s locked row `*`, which covered nothing and is now gone) | S20 |
 | Setup at the slow corner, sign-off | at least +0.20 ns (job target) | +0.095 ns | +0.124 ns, missed: the final adds of lanes y and z into `out_data[127]` and `out_data[191]` | S20 |
 | Hold at every corner and mode | at least +0.020 ns | +0.024 ns | +0.029 ns (func and shift, fast) | S20 |
 | Hold cells | at most 600 | 1,091, 17,814 um2 | 983, 16,050 um2, missed: SRAM inputs 849, return bus 9, functional 9, scan shift 116 | S20 |
@@ -228,9 +228,9 @@ flow's slack with sign-off's; the review rows NL-1 to NL-6 and R20-1 to R20-5
 
 Open for 2.0, with what limits each:
 
-- 2.0 is not released. No clean clone of one commit has run `make signoff`,
-  `signoff run --release` has not run, and `tb/pending` still holds its
-  locked row `*`, which S20 did not need: every check passed.
+- 2.0 is not released. No clean clone of one commit has run `make signoff`
+  and `signoff run --release` has not run. `tb/pending` is gone: S20 passed
+  every check, so the locked row `*` covered nothing.
 - Setup is +0.124 ns at sign-off, short of the +0.20 ns target. The worst
   paths are the final adds of lanes y and z, from the position memories'
   capture flops through a carry chain of about 5.6 ns at the slow corner
@@ -257,9 +257,13 @@ Open for 2.0, with what limits each:
 - Power is 87.45 mW at sign-off against the target of 84.0 mW. The clock
   network takes 32.40 mW, as in 1.0: the 484 balancing buffers replace 1.0's
   384 and the tree has 1,716 buffers against 1,617.
-- The three targets above that three well-founded attempts have not yet
-  met are not in `signoff/pending`: only one layout of 2.0 was signed off,
-  and the attempts so far are the forms and runs of `runs/clock_forms.rst`.
+- The six missed job targets stand in `signoff/pending` under keys of the
+  project's own (`target-setup`, `target-clock-skew`, `target-clock-gates`,
+  `target-clock-net-length`, `target-hold-cells`, `target-power`), each with
+  its best figure and what limits it. They are the job's targets, not
+  sign-off items. Setup and skew had three or more attempts (runs U1 to U4,
+  A1 to A3, Z1, Z2); the clock gates, the clock net length, the hold cells
+  and power had fewer, and are open for that reason as well.
 - The hand-off views of Z1 passed the views check (34 of 34) but are not
   released, and `doc/integration.rst`'s figures are still 1.0's and 1.1's.
 
