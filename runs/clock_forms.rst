@@ -207,6 +207,95 @@ within 50 ps after the common shift), and the routed round brought it to
 0.298 ns. Its 154 slew misses of the flow's own 1.0 ns limit, which the
 second round did not repair, were not traced, and Z2 was not signed off.
 
+Attempts at power and hold cells, runs Z3 to Z5
+-----------------------------------------------
+
+After the release commit, three runs tried the two targets that Z1 missed
+by most, power and hold cells, each from Z1's placement in a build folder
+of its own at six threads, with flow changes that are not committed. Their
+changes against ``e6a1dbf`` are ``runs/attempts_2_0/z3_flow.diff`` to
+``z5_flow.diff``, and the scripts that measured Z1 and the tree trials are
+beside them.
+
+Where Z1's clock power goes. ``clock_power.tcl`` on Z1's final database, at
+the typical corner with the clock's own activity, gave the clock network
+31.6 mW: 708 inner ``sg13g2_buf_16`` 17.4 mW, the 524 ``sg13g2_buf_16`` that
+drive registers, memories or gates 10.4 mW, and the 484 balancing
+``sg13g2_buf_4`` 3.8 mW. The tree builder chose ``sg13g2_buf_16`` for every
+level (its log: root, sink and characterisation buffer).
+
+Where Z1's SRAM hold cells go. 361 of the memories' input pins have a chain
+of ``sg13g2_dlygate4sd3_1`` cells, 2 on 265 of them and 3 on 77; every hold
+cell of Z1 is that cell, the kit's longest delay, about 0.24 ns at the fast
+corner. On ``u_mem_coef_x``'s ``A_DIN[32]`` the fast Liberty asks 0.384 ns
+of hold, the launching flop gives 0.145 ns of clock to output, and the
+memory's clock pin arrives 0.11 ns after the flop's. The tree builder
+inserted 839 of Z1's 983 hold cells in the clock tree stage, before the
+branches were balanced, when the registers spread over 0.58 ns.
+``hold_model.tcl`` asks how many cells the pins with a finite hold slack
+would need if the memory clock came earlier at the fast corner by a shift:
+
+===============================  ======  ======  ======  ======  ======  ======
+Memory clock earlier, fast (ns)  0       0.05    0.10    0.15    0.20    0.30
+===============================  ======  ======  ======  ======  ======  ======
+cells on the SRAM inputs         725     701     663     492     367     334
+===============================  ======  ======  ======  ======  ======  ======
+
+Z1 has 780 such cells. Reaching 600 in all takes the memories about
+0.15 ns earlier at the fast corner, about 0.3 ns at the slow one, which is
+as wide as the skew target over registers and memory clock pins.
+
+Tree trials on Z1's placement, before balancing, on placement estimates
+(``cts_trial.tcl``):
+
+=====  ============================================  =======  ===========
+Trial  Tree buffers                                  Spread   Clock power
+                                                     (ns)     (mW)
+=====  ============================================  =======  ===========
+V0     ``sg13g2_buf_16`` throughout, as Z1           0.397    29.05
+V1     ``sg13g2_buf_8`` at the leaves                0.319    26.41
+V2     ``sg13g2_buf_16`` root, ``sg13g2_buf_8``      0.477    21.99
+       elsewhere
+=====  ============================================  =======  ===========
+
+Runs:
+
+- Z3: tree V2, and the memory clock pins brought to the 5% quantile of the
+  register arrivals by taking out buffers that drive one memory pin alone.
+  At global route after balancing the sinks spread over 0.510 ns against
+  Z1's 0.285 ns: 14 leaf branches of the register tree arrived at 2.93 to
+  2.99 ns, beyond what four balancing buffers can follow. The memory pins
+  share their buffers in pairs, so only two buffers came out. Stopped in
+  detailed routing.
+- Z4: tree V1, and buffers that reach memory clock pins alone taken out
+  down to the same quantile (eight came out, the memories at 2.23 to
+  2.34 ns). Balancing then lifted the early registers to the 95% target
+  (2.54 ns), so the memories ended 0.3 ns before the registers and the
+  sinks spread over 0.503 ns at global route. The memories' target must
+  follow the balanced registers. Stopped in the first routed repair round.
+- Z5: tree V1; hold repaired only in the route stage, after balancing, on
+  global-route parasitics, and no more in the tree stage; the memories
+  balanced to 0.065 ns before the registers' target, the early edge of the
+  balanced band (one buffer came out). At global route after balancing the
+  sinks spread over 0.391 ns, and the route stage inserted 727 hold cells
+  for 392 endpoints. Z5 ran to the final database and S25 signed it off:
+  SIGNOFF PASS, 29 checks. Setup +0.054 ns (lane z's final add into
+  ``out_data[191]``), hold +0.030 ns, clock skew 0.390 ns, power 84.59 mW at
+  sign-off (84.28 mW in the routed measurement, the clock network 29.59 mW
+  against Z1's 32.40 mW), 773 hold cells (SRAM inputs 730, scan shift 29,
+  functional 14, return bus 0), 13 of 30 gates within their bounds, the
+  longest clock net 2,590 um, and 153.9 mm of clock wire in 1,763 nets with
+  1,732 buffers, 315 of them ``sg13g2_buf_8``
+  (``runs/attempts_2_0/z5_routed_measurements.txt``). Against Z1 that is
+  2.9 mW and 210 hold cells less, but 0.079 ns more skew and 0.070 ns less
+  setup, so the release keeps Z1's layout. Repairing hold only on the
+  balanced tree took the scan shift cells from 116 to 29.
+
+Neither target was met. Smaller leaf buffers save clock power but widen the
+spread on this tree, and the hold cells on the SRAM inputs follow the
+memories' own hold time at the fast corner: taking them below 600 needs the
+memory clock pins earlier than the skew target allows.
+
 Not done
 --------
 
@@ -215,5 +304,6 @@ the west column, was built. It would keep every tree net out of the rows,
 but the tree builder balances gated against ungated branches only within
 one tree, so it would need its own balancing across the regions. The A
 runs were judged at global route on an estimate whose agreement with routed
-wires was shown on release 1.0's tree only; the routed check of A3b is the
-release run's own.
+wires had been shown on release 1.0's tree only; A3b's routed check is Z1,
+and the release run C20 built the same layout (``runs/release_2_0.rst``).
+Z3 and Z4 were judged at global route on the same estimate and not routed.

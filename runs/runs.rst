@@ -68,6 +68,14 @@ S20    Z1 under ``make signoff``    signoff  +0.124      0.000     +0.029    n/a
 Z2     Z1 with three more fixes     touch    +0.185      0.000     +0.027    n/a          0 router  530,655     clock forms
 Q7     CI at ``6bd05b5``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 Q8     CI at ``07a9909``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
+P20    Z1 under ``--release``       signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     release 2.0
+C20    2.0 in a clean clone         signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     release 2.0
+L20    C20 under ``--release``      signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     release 2.0
+Z3     buf_8 tree below the root   groute   -0.211      -0.606    +0.004    n/a          n/a       530,655     clock forms
+Z4     leaf buf_8, memories early   groute   -0.309      -0.333    +0.020    n/a          n/a       530,655     clock forms
+Z5     leaf buf_8, hold at groute   touch    +0.054      0.000     +0.030    n/a          0 router  530,655     clock forms
+S25    Z5 under ``make signoff``    signoff  +0.054      0.000     +0.030    n/a          0 main    530,655     clock forms
+Q9     CI at ``e6a1dbf``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -128,4 +136,16 @@ routed checks. Z2 is a second layout from synthesis in a build folder of its
 own with a flow that is not committed, described in the same record.
 Q7 and Q8 timed ``.ci/run`` in clean clones of ``6bd05b5`` and ``07a9909``;
 they are given in the README.
+
+C20 and L20 are the release runs of 2.0, in one clean clone of its release
+commit ``e6a1dbf``: ``make signoff`` from synthesis (C20), whose databases
+equal Z1's, and ``signoff run --release`` on C20's files (L20). P20 read
+Z1's files under ``--release`` at the same commit before the clone was
+made. The three are recorded in ``runs/release_2_0.rst``. Z3 to Z5 are
+attempts at the power and hold-cell targets from Z1's placement, in a build
+folder of their own with flows that are not committed (their changes are in
+``runs/clock_forms.rst``): Z3 and Z4 were judged at global route and stopped
+there, their figures the flow's at global route; Z5 ran to the final
+database, and S25 is ``make signoff`` on it. Q9 timed ``.ci/run`` in a clean
+clone of ``e6a1dbf``; it is given in the README.
 

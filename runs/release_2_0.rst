@@ -1,0 +1,130 @@
+Release 2.0: the release runs from one clean clone
+===================================================
+
+Release 2.0 is commit ``e6a1dbf``. Its release runs were made in one fresh
+clone of that commit, with an empty build folder (a link to a new folder
+under ``/var/cache``) and an empty HOME. ``make signoff`` built the block
+from synthesis, wrote its views, ran the whole sign-off command with
+``--record`` and then the own routed checks (run C20).
+``signoff run signoff/witham_bts.toml --release --out
+build/signoff/release`` then read C20's files (run L20).
+
+The machine's 15 cores were shared. Beside C20's eight threads ran, at
+first, P20 (below, at a lower priority, for 24 minutes), three clock tree
+trials on two threads each for about ten minutes, and from the 18th minute
+the runs Z3, Z4 and Z5 on six threads, one after the other
+(``runs/clock_forms.rst``). Z5's own sign-off ran beside L20. The wall times
+are therefore not those of an idle machine.
+
+Before the clone was made, run P20 read run Z1's final database, netlist
+and GDS in the working build folder with ``--release`` at the same commit,
+to see whether the release bars or the project's own rows in
+``signoff/pending`` would stop a release. It gave
+``SIGNOFF PASS witham_bts: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` in 24 minutes.
+
+Verdicts
+--------
+
+C20, the end of ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS witham_bts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   routed checks: all 15 pass
+   exit 0 2026-12-25 17:01:31 after 7609 s
+
+L20, with ``--release``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1467 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS witham_bts: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release exit 0 2026-12-25 17:31:50 after 1819 s
+
+Wall time
+---------
+
+================================================  ==============  ===============
+Part                                              From (UTC)      Time
+================================================  ==============  ===============
+synthesis to the final GDS and picture            14:54:42        1 h 8 min
+hand-off views                                    16:02:41        4 min
+whole sign-off run with ``--record``              16:06:46        28 min
+own routed checks                                 16:34:35        27 min
+``make signoff`` in all                           14:54:42        2 h 6 min 49 s
+L20, ``--release``                                17:01:31        30 min 19 s
+================================================  ==============  ===============
+
+The longest stages were the route with its global-route balancing and
+repair (2,028 s), the second routed repair round (616 s) and the first
+(571 s). Placement took 244 s, the clock tree 78 s and synthesis 63 s.
+
+Against Z1 and S20
+------------------
+
+The synthesized netlist, every stage database of C20 from the floorplan to
+the final one, its final DEF and netlist, and its LEF, Liberty and SDC views
+are identical, byte for byte, to those of run Z1 in the working build
+folder. Its SPEF files differ from Z1's only in their ``*DATE`` line. Its
+GDS differs from Z1's in 2,070 bytes, its dates; KLayout's layout
+comparison found the two layouts equal. ``git status`` in the clone after ``make
+signoff`` showed no change, so every report that the own routed checks
+rewrite under ``runs/`` (``routed_measurements.txt``,
+``routed_floorplan_check.txt``, ``routed_views_check.txt``,
+``flow_signoff_slack.txt``, ``clock_estimate.txt``) and ``signoff.csv`` came
+out as S20 had written them. ``make pictures`` in the clone drew the same
+pixels as the committed pictures (ImageMagick's ``compare`` counted 0
+differing pixels); only the PNG's date chunks differed.
+
+Against C10, C11 and L11
+------------------------
+
+C10 is release 1.0 and C11 and L11 release 1.1, all from the clean clone of
+``f2a816d`` (``runs/release_1_1.rst``); the clock figures of C10 and C11 are
+their routed measurements at that commit. Clock skew is over the registers
+and the memory clock pins at the slow corner.
+
+=======================  ==========  ==========  ==========  ==========  ==========
+Figure                   C10         C11         L11         C20         L20
+=======================  ==========  ==========  ==========  ==========  ==========
+verdict                  PASS        PASS        PASS        PASS        PASS
+setup slack (ns)         +0.0956     +0.0953     +0.0953     +0.1237     +0.1237
+hold slack (ns)          +0.0245     +0.0245     +0.0245     +0.0286     +0.0286
+synthesized cells        34,832      34,875      34,875      34,823      34,823
+placed cells             49,215      49,384      49,384      49,065      49,065
+wire length (um)         2,825,940   2,839,632   2,839,632   2,824,312   2,824,312
+power (mW)               87.076      87.087      87.087      87.448      87.448
+IR drop                  0.061%      0.061%      0.061%      0.086%      0.086%
+DRC markers, main rules  0           0           0           0           0
+mutants, control         96.7%, 100  100%, 100   100%, 100   100%, 100   100%, 100
+coverage, lines          98.87%      98.87%      98.87%      98.87%      98.87%
+port skew (ns)           0.4268      0.4267      0.4267      0.1603      0.1603
+clock skew (ns)          0.640       0.639       n/a         0.311       0.311
+clock wire (mm), nets    155.32,     155.33,     n/a         154.03,     n/a
+                         1,648       1,648                   1,747
+hold cells               1,091       1,091       n/a         983         n/a
+=======================  ==========  ==========  ==========  ==========  ==========
+
+The job targets of 2.0 that C20 missed (setup, clock skew, the clock gates'
+bounds, the longest clock net, hold cells and power) stand in
+``signoff/pending`` under keys of the project's own, and the README gives
+each with its figure and what limits it.
+
+What was not run or not met
+---------------------------
+
+- The kit's extra DRC rules and density rules were not part of these runs.
+  The release run leaves the extra rules out above 10,000 cells; two earlier
+  tries on this die did not end (``runs/release_1_1.rst``), and no third was
+  made.
+- The sign-off run of ``make signoff`` wrote its figures to
+  ``runs/signoff.csv`` and compared none (``N/A record``), as a run with
+  ``--record`` does. L20 compared the recorded figures within their bars.
+- The runs shared the machine with the runs named above, so the wall times
+  are not those of an idle machine.

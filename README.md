@@ -8,19 +8,18 @@ pipelines on its east side. It also carries their 193-bit result return bus
 from east to west through exactly two register stages. The block is one flat
 hard macro, `witham_bts`, in IHP SG13G2, for 117.5 MHz (8.51 ns) at the slow
 corner. Release 1.1 added the occupied-level mask to every status reply, as
-an ECO on release 1.0's signed-off layout. Release 2.0, in progress at this
-commit, is a new layout of the block with that function merged into the RTL,
-at 1.1's outline and pins, with a redesigned clock tree and flow timing that
-agrees with sign-off.
+an ECO on release 1.0's signed-off layout. Release 2.0 is a new layout of
+the block with that function merged into the RTL, at 1.1's outline and pins,
+with a redesigned clock tree and flow timing that agrees with sign-off.
 
 ![Routed design](runs/layout_small.png)
 
-The picture is the routed layout of run Z1, release 2.0's first layout, which
-is not released (`runs/layout_routed.png` at full size). Its routed clock
-tree, drawn from the final database with the clock gates in orange and the
-clock buffers in black, is below; the memories are grey.
+The picture is the routed layout of release 2.0, run C20
+(`runs/layout_routed.png` at full size). Its routed clock tree, drawn from the
+final database with the clock gates in orange and the clock buffers in black,
+is below; the memories are grey.
 
-![Clock tree of run Z1](runs/clock_tree.png)
+![Clock tree of release 2.0, run C20](runs/clock_tree.png)
 
 Release 1.0's routed layout is `runs/layout_routed.png` at commit `aacd7a7`,
 and release 1.1's, with the ECO's cells marked, is
@@ -32,7 +31,7 @@ and release 1.1's, with the ECO's cells marked, is
 |---|---|---|---|---|
 | 1.0 | `aacd7a7` | the first release of the block | S10 (`make signoff` in a clean clone), L10 (`--release`), B10 (a second clean clone, identical databases), C10 (rebuilt from synthesis in the clean clone of 1.1's release commit, identical databases, SIGNOFF PASS) | every view |
 | 1.1 | `f2a816d` | the occupied-level mask in bits 79:64 of every status reply, as an ECO on 1.0's final routed database | C11 (`make signoff` in one clean clone of `f2a816d`, after C10), L11 (`--release` on C11's files) | the GDS, the netlist, the SPEF and the Liberty models; the LEF abstract is unchanged |
-| 2.0 | not released | a new layout: the 1.1 function in the RTL (frozen at `6f16c84`), 1.1's die and pins from a table, a clock tree balanced on global routes, flow timing equal to sign-off's | see Release 2.0 below | every view when released; the abstract's obstructions may change, its die and pins do not |
+| 2.0 | `e6a1dbf` | a new layout: the 1.1 function in the RTL (frozen at `6f16c84`), 1.1's die and pins from a table, a clock tree balanced on global routes, flow timing equal to sign-off's | C20 (`make signoff` in one clean clone of `e6a1dbf`, databases identical to Z1's), L20 (`--release` on C20's files) | every view; the request allowed the abstract's obstructions to change while its die and pins do not, and C20's LEF abstract came out equal to 1.0's |
 
 Each release is rebuilt from its own commit: clone it, make `build/` a link
 to an empty folder, and run `make signoff`. The locked bench is now 1.1's,
@@ -44,7 +43,7 @@ No file of those commits is changed.
 
 ## Targets and results
 
-Releases 1.0 and 1.1 are signed off and released. Release 2.0 is not. Release 1.0 is commit
+Releases 1.0, 1.1 and 2.0 are signed off and released. Release 1.0 is commit
 `aacd7a7` (runs S10 and L10). Release 1.1 is commit `f2a816d`: in one
 clean clone of it with an empty build folder, `make signoff` built 1.0 from
 synthesis and signed it off (C10), built the ECO and signed it off (C11),
@@ -53,9 +52,9 @@ signoff/witham_bts_level_mask.toml --release` gave SIGNOFF PASS (L11). The
 record is `runs/release_1_1.rst`. The 1.1 figures below come from C11 and
 L11 at commit `f2a816d` unless the row names another run.
 
-### Release 2.0, in progress
+### Release 2.0
 
-Release 2.0 is built by `make final` at this commit from the merged RTL. The
+Release 2.0 is commit `e6a1dbf`, built by `make final` from the merged RTL. The
 floorplan reads 1.1's die, core and pins from `flow/pins.tsv`; the placement
 gives the stall net and the clock gates' test enables trees by position of
 their own; the clock tree is the tree builder's tree of 1.0, balanced on
@@ -65,37 +64,49 @@ only the nets they change. The placements and clock forms tried, and the
 trace of 1.0's clock estimates that decided how to judge them, are in
 `runs/clock_forms.rst`.
 
-Run Z1 is that build, `make final` in the working build folder at commit
-`9c4daaa`, and run S20 is `make signoff` on it at commit `396fb87`: the views,
-the whole sign-off run, and the own routed checks, which read S20's
-parasitics, activity and slack. Neither was made from a clean clone, and
-2.0 has had no release run. The figures below come from S20 and its own
-routed checks (`runs/routed_measurements.txt`) unless the row names
-another run; 1.1's are its recorded totals (C11, L11).
+In one fresh clone of `e6a1dbf` with an empty build folder and an empty
+HOME, `make signoff` built 2.0 from synthesis, wrote its views, signed it off
+and ran the own routed checks (run C20), and `signoff run
+signoff/witham_bts.toml --release` then read C20's files (run L20). Every
+stage database of C20, its final DEF and netlist, and its LEF, Liberty and
+SDC views are identical to those of run Z1, `make final` in the working
+build folder; its SPEF files and GDS differ from Z1's only in their dates,
+so the figures of Z1 and of S20
+(`make signoff` on Z1's build) are C20's. The record is
+`runs/release_2_0.rst`. The figures below come from C20 and its own routed
+checks (`runs/routed_measurements.txt`) unless the row names another run;
+1.1's are its recorded totals (C11, L11).
 
 | Target | Bound | 1.1 | 2.0 | Run |
 |---|---|---|---|---|
-| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks (with `tb/pending`'s locked row `*`, which covered nothing and is now gone) | S20 |
-| Setup at the slow corner, sign-off | at least +0.20 ns (job target) | +0.095 ns | +0.124 ns, missed: the final adds of lanes y and z into `out_data[127]` and `out_data[191]` | S20 |
-| Hold at every corner and mode | at least +0.020 ns | +0.024 ns | +0.029 ns (func and shift, fast) | S20 |
-| Hold cells | at most 600 | 1,091, 17,814 um2 | 983, 16,050 um2, missed: SRAM inputs 849, return bus 9, functional 9, scan shift 116 | S20 |
-| Power, sustained workload, typical | at most 84.0 mW | 87.09 mW | 87.45 mW (sign-off), missed; the measurement's 87.15 mW splits into clock network 32.40, registers 23.79, logic 13.09, macros 17.86 | S20 |
-| Clock skew, registers and macro clock pins, slow | at most 0.30 ns | 0.640 ns | 0.311 ns (sign-off and measurement), missed by 11 ps; insertion 2.134 to 2.445 ns, mean 2.295 | S20 |
-| Clock gates within their derived bounds | each of 30 | about 0.9 ns early (lane gates) | 13 of 30; the other 17 from 0.01 to 0.28 ns over their bounds, the gates 0.48 to 0.87 ns early | S20 |
-| Longest clock net | at most 800 um | 2,341 um | 2,332 um (`clknet_1_0_2_clk`, a net of the gates' and memories' tree across row y), missed | S20 |
-| Clock wire and buffers | reported | 155.3 mm, 1,648 nets, 1,617 buffers | 154.0 mm, 1,747 nets, 1,716 buffers (484 of them balancing at global route) | S20 |
-| Synthesized cells | within 2% of 34,875 | 34,875 | 34,823 (-0.15%) | S20 |
-| Flow slack against sign-off's | within 10 ps, whole design and each port group | flow 0.11 ns kinder on the port paths | within 0.6 ps on the whole design and every compared group at both corners (setup +0.1237 against +0.1237 ns, hold +0.0286 against +0.0286 ns); groups with more than 2 ns of setup not compared | S20, `runs/flow_signoff_slack.txt` |
-| Die and pins | equal to `flow/pins.tsv` | | 813 of 813 pins and the die equal, on the placed database (CI) and the LEF | S20 |
-| Starting utilization | within half a point of 53% | 53.15% | 53.15% | Z1 |
-| Port skew, clock slew | sign-off's clocks check | 0.427 ns, 71 ps | 0.160 ns, 72 ps | S20 |
-| DRC (main rules), LVS, IR drop | no marker, clean, 3% | 0, clean, 0.061% | 0, clean, 0.086% | S20 |
-| Throughput, mutants, coverage | as 1.1 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | S20 |
+| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `tb/pending` gone and the missed job targets in `signoff/pending` under keys of the project's own | C20 |
+| Setup at the slow corner, sign-off | at least +0.20 ns (job target) | +0.095 ns | +0.124 ns, missed: the final adds of lanes y and z into `out_data[127]` and `out_data[191]` | C20 |
+| Hold at every corner and mode | at least +0.020 ns | +0.024 ns | +0.029 ns (func and shift, fast) | C20 |
+| Hold cells | at most 600 | 1,091, 17,814 um2 | 983, 16,050 um2, missed: SRAM inputs 849, return bus 9, functional 9, scan shift 116 | C20 |
+| Power, sustained workload, typical | at most 84.0 mW | 87.09 mW | 87.45 mW (sign-off), missed; the measurement's 87.15 mW splits into clock network 32.40, registers 23.79, logic 13.09, macros 17.86 | C20 |
+| Clock skew, registers and macro clock pins, slow | at most 0.30 ns | 0.640 ns | 0.311 ns (sign-off and measurement), missed by 11 ps; insertion 2.134 to 2.445 ns, mean 2.295 | C20 |
+| Clock gates within their derived bounds | each of 30 | about 0.9 ns early (lane gates) | 13 of 30; the other 17 from 0.01 to 0.28 ns over their bounds, the gates 0.48 to 0.87 ns early | C20 |
+| Longest clock net | at most 800 um | 2,341 um | 2,332 um (`clknet_1_0_2_clk`, a net of the gates' and memories' tree across row y), missed | C20 |
+| Clock wire and buffers | reported | 155.3 mm, 1,648 nets, 1,617 buffers | 154.0 mm, 1,747 nets, 1,716 buffers (484 of them balancing at global route) | C20 |
+| Release run | SIGNOFF PASS | SIGNOFF PASS (L11) | SIGNOFF PASS, 30 checks, goals 4 of 4, record 17 of 17 within their bars | L20 |
+| Synthesized cells | within 2% of 34,875 | 34,875 | 34,823 (-0.15%) | C20 |
+| Flow slack against sign-off's | within 10 ps, whole design and each port group | flow 0.11 ns kinder on the port paths | within 0.6 ps on the whole design and every compared group at both corners (setup +0.1237 against +0.1237 ns, hold +0.0286 against +0.0286 ns); groups with more than 2 ns of setup not compared | C20, `runs/flow_signoff_slack.txt` |
+| Die and pins | equal to `flow/pins.tsv` | | 813 of 813 pins and the die equal, on the placed database (CI) and the LEF | C20 |
+| Starting utilization | within half a point of 53% | 53.15% | 53.15% | C20 |
+| Port skew, clock slew | sign-off's clocks check | 0.427 ns, 71 ps | 0.160 ns, 72 ps | C20 |
+| DRC (main rules), LVS, IR drop | no marker, clean, 3% | 0, clean, 0.061% | 0, clean, 0.086% | C20 |
+| Throughput, mutants, coverage | as 1.1 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | C20 |
 
 The missed targets are listed under the open items below with what limits
-each. Run Z2, a second layout with three further fixes, reached 0.298 ns of
-skew and +0.185 ns of setup in the flow's report but left 154 slew misses
-of the flow's own limit and was not signed off (`runs/clock_forms.rst`).
+each, and stand in `signoff/pending`. Run Z2, a second layout with three
+further fixes, reached 0.298 ns of skew and +0.185 ns of setup in the flow's
+report but left 154 slew misses of the flow's own limit and was not signed
+off. Runs Z3 to Z5, after the release commit, tried smaller clock buffers
+and hold repair after the clock balance for power and hold cells
+(`runs/clock_forms.rst`); none is released. Z5 was signed off (run S25,
+SIGNOFF PASS) at 84.59 mW and 773 hold cells, both still above their
+targets, with 0.390 ns of skew and +0.054 ns of setup, so it does not
+replace the released layout.
 
 ### Release 1.0
 
@@ -212,60 +223,73 @@ locked limits hold the die area to 3,111,900 to 3,112,100 um2.
 
 ## What is closed and what is open
 
-At this commit releases 1.0 (`aacd7a7`) and 1.1 (`f2a816d`) are released
-and signed off, and release 2.0 is in progress and not signed off.
+At this commit releases 1.0 (`aacd7a7`), 1.1 (`f2a816d`) and 2.0
+(`e6a1dbf`) are released and signed off. The figures of this README for 2.0
+come from runs C20 and L20 of commit `e6a1dbf`; this commit changes only
+records and documents.
 
-Closed for 2.0: the merged RTL and bench (`6f16c84`), equal file for file to
-1.1's patched copy, with byte-identical synthesized netlists, the locked bench
-and `signoff lock` passing; the mask's sweep, guards and wrong-mask test and
-the two-lane bench moved to the merged design; the die and pin table with its
-check in CI and in `make signoff`, seen to fail on a moved pin; the sign-off
-timing in the flow; the trace of 1.0's clock estimates and the clock wire
-pricing that makes them agree; the trees of the stall net and the gates' test
-enables; the routed measurement of the job targets; the comparison of the
-flow's slack with sign-off's; the review rows NL-1 to NL-6 and R20-1 to R20-5
-(`doc/design_review.rst`), with the statuses given there.
+Closed for 2.0: SIGNOFF PASS on the locked limits from one clean clone of
+its release commit (C20) and under `--release` (L20), with every own routed
+check passing (15 of 15) and `tb/pending` gone; the merged RTL and bench
+(`6f16c84`), equal file for file to 1.1's patched copy, with byte-identical
+synthesized netlists, the locked bench and `signoff lock` passing; the
+mask's sweep, guards and wrong-mask test and the two-lane bench moved to the
+merged design; the die and pin table with its check in CI and in `make
+signoff`, seen to fail on a moved pin, and 813 of 813 pins and the die equal
+on C20's placed database and LEF; the sign-off timing in the flow, within
+0.6 ps of sign-off on every compared port group; the trace of 1.0's clock
+estimates and the clock wire pricing that makes them agree; the trees of the
+stall net and the gates' test enables; the routed measurement of the job
+targets; the hold target (+0.029 ns); synthesized cells within 2% of 1.1's;
+the views check (34 of 34) and an abstract equal to 1.0's; the review rows
+NL-1 to NL-6 and R20-1 to R20-5 (`doc/design_review.rst`), with the statuses
+given there.
 
-Open for 2.0, with what limits each:
+Open for 2.0: six job targets, each in `signoff/pending` under a key of the
+project's own (these are not sign-off items, and L20 passed with them
+listed), with its best figure and what limits it:
 
-- 2.0 is not released. No clean clone of one commit has run `make signoff`
-  and `signoff run --release` has not run. `tb/pending` is gone: S20 passed
-  every check, so the locked row `*` covered nothing.
-- Setup is +0.124 ns at sign-off, short of the +0.20 ns target. The worst
-  paths are the final adds of lanes y and z, from the position memories'
-  capture flops through a carry chain of about 5.6 ns at the slow corner
-  into the output register. The port budgets that limited 1.1 now have
-  +0.270 ns (`out_ready`) and +0.258 ns (`scan_en`). Placing the output
-  register beside its pins made the adds worse (runs U1, U2), so the
-  useful-skew stage of 1.0 is gone and nothing stands in for it yet.
-- Clock skew is 0.311 ns, 11 ps above the 0.30 ns target, and the longest
-  clock net is 2,332 um against 800 um. The tree builder's tree still has
-  nets that cross memory row y round the west column
-  (`clknet_1_0_2_clk`, the gates' and memories' tree), and the branches
-  under them arrive early routed. Run Z2 balanced once more on routed wires
-  and reached 0.298 ns, but was not signed off. A tree with its own trunk
-  for each channel was not built.
-- 13 of the 30 clock gates lie within their derived bounds; the other 17
-  are 0.01 to 0.28 ns over, the capture-position gates, the walker's gate and
-  the output register's gate the most.
-- Hold cells are 983 (16,050 um2) against the target of 600; 849 of them
-  delay SRAM inputs. The memories' clock pins arrive at 2.35 to 2.50 ns,
-  inside the registers' spread, and the kit's fast Liberty asks 0.11 to
-  0.41 ns of hold on `A_DIN`, so the cells answer the macros' own hold time.
-  Clocking the memories earlier would trade them against the memory-enable
-  budget from `out_ready` (+0.270 ns); that was not tried.
-- Power is 87.45 mW at sign-off against the target of 84.0 mW. The clock
-  network takes 32.40 mW, as in 1.0: the 484 balancing buffers replace 1.0's
-  384 and the tree has 1,716 buffers against 1,617.
-- The six missed job targets stand in `signoff/pending` under keys of the
-  project's own (`target-setup`, `target-clock-skew`, `target-clock-gates`,
-  `target-clock-net-length`, `target-hold-cells`, `target-power`), each with
-  its best figure and what limits it. They are the job's targets, not
-  sign-off items. Setup and skew had three or more attempts (runs U1 to U4,
-  A1 to A3, Z1, Z2); the clock gates, the clock net length, the hold cells
-  and power had fewer, and are open for that reason as well.
-- The hand-off views of Z1 passed the views check (34 of 34) but are not
-  released, and `doc/integration.rst`'s figures are still 1.0's and 1.1's.
+- `target-setup`: +0.124 ns at sign-off against +0.20 ns. The worst paths
+  are the final adds of lanes y and z, from the position memories' capture
+  flops through a carry chain of about 5.6 ns at the slow corner into the
+  output register. The port budgets that limited 1.1 now have +0.270 ns
+  (`out_ready`) and +0.258 ns (`scan_en`). Placing the output register
+  beside its pins made the adds worse (runs U1, U2), so the useful-skew
+  stage of 1.0 is gone and nothing stands in for it. Attempts: U1 to U4,
+  Z1, Z2 (+0.185 ns in the flow, not signed off).
+- `target-clock-skew`: 0.311 ns against 0.30 ns. The tree builder's tree
+  still has nets that cross memory row y round the west column, and the
+  branches under them arrive early routed. Attempts: forms A1 to A3, Z1,
+  Z2 (a routed balance round, 0.298 ns in the flow, not signed off), and
+  Z3 to Z5 (smaller tree buffers, wider at global route). A tree with its
+  own trunk for each channel was not built.
+- `target-clock-net-length`: 2,332 um (`clknet_1_0_2_clk`, a net of the
+  gates' and memories' tree across row y) against 800 um, for the same
+  cause. Attempts: forms A1 to A3 and Z1; no form kept the tree out of the
+  rows.
+- `target-clock-gates`: 13 of the 30 gates within their derived bounds; the
+  other 17 are 0.01 to 0.28 ns over, the capture-position gates, the
+  walker's gate and the output register's gate the most. No gate was cloned
+  (the port budgets were weighed in `runs/clock_forms.rst`). Attempts: A1
+  (gates on leaves of their own) and Z1.
+- `target-hold-cells`: 983 cells (16,050 um2) against 600; 849 delay SRAM
+  inputs. The kit's fast Liberty asks up to 0.384 ns of hold on `A_DIN`,
+  and each such pin takes two or three `sg13g2_dlygate4sd3_1` cells of
+  about 0.24 ns. A model on Z1's pins puts 600 in all about 0.15 ns of
+  earlier memory clock away at the fast corner, about 0.3 ns at the slow
+  one, as wide as the skew target over registers and memory clock pins.
+  Attempts: Z1, Z4 (memories early, judged at global route) and Z5, the
+  best at 773 cells (SRAM inputs 730), not released.
+- `target-power`: 87.45 mW at sign-off against 84.0 mW. The clock network
+  takes 32.40 mW: the tree builder chose `sg13g2_buf_16` for all 1,232 tree
+  buffers, which with the 484 balancing buffers draw 31.6 mW. Smaller tree
+  buffers cut it on Z1's placement (26.4 mW at the leaves alone, 22.0 mW
+  throughout, before balancing) but widened the spread. Attempts: Z1, Z3
+  (judged at global route) and Z5, the best at 84.59 mW with 0.390 ns of
+  skew, not released.
+
+Z5's figures are in `runs/clock_forms.rst` and
+`runs/attempts_2_0/z5_routed_measurements.txt`.
 
 Open from 1.0 and 1.1, and what was not checked:
 
@@ -342,13 +366,15 @@ memory models' negative test `check-memory-model-selftest`). Make runs three
 steps at a time, the sign-off bench first, with every step's thread count
 fixed (`TEST_JOBS` in the Makefile).
 
-`.ci/run` in a clean clone of commit `07a9909`, whose files for CI are
-this commit's, with an empty HOME took 13 min 49 s (run Q8, 829 s) on an
-otherwise idle machine. In a clean clone of `6bd05b5` it took 16 min 30 s
-(run Q7, 990 s), at a lower priority (`nice -n 5`) beside the route stage of
-run Z1 on eight threads. Before, with 1.0's and 1.1's benches
-both in CI, it took 19 min 14 s (Q6 at `f2a816d`). The 1.1 bench is now the
-one bench, so CI compiles one large bench file where it compiled two.
+`.ci/run` in a clean clone of the release commit `e6a1dbf`, whose files
+for CI are this commit's, with an empty HOME took 13 min 16 s (run Q9, 796 s),
+beside the sign-off run of run S25 on the same machine. In a clean clone of
+`07a9909` on an otherwise idle machine it took 13 min 49 s (run Q8, 829 s),
+and in a clean clone of `6bd05b5` 16 min 30 s (run Q7, 990 s), at a lower
+priority (`nice -n 5`) beside the route stage of run Z1 on eight threads.
+Before, with 1.0's and 1.1's benches both in CI, it took 19 min 14 s (Q6 at
+`f2a816d`). The 1.1 bench is now the one bench, so CI compiles one large
+bench file where it compiled two.
 
 Other targets: `make final` (the flow to GDS), `make views` (the hand-off
 views and standalone constraints in `build/witham_bts/views`), `make
