@@ -365,9 +365,11 @@ commit that records them in the README, with the runs that they name
        cloned.
      - runs U3 and A1 (``runs/clock_forms.rst``); the slack of each port
        group at sign-off (``runs/flow_signoff_slack.txt``)
-     - closed for the budgets: at sign-off of run S20 the ``out_ready``
-       group has +0.270 ns and the ``scan_en`` group +0.258 ns; 13 of the 30
-       gates lie within their derived bounds, the other 17 up to 0.28 ns over
+     - closed for the budgets: at sign-off of runs S20 and C20 (the release
+       run, identical databases) the ``out_ready`` group has +0.270 ns and
+       the ``scan_en`` group +0.258 ns; 13 of the 30 gates lie within their
+       derived bounds, the other 17 up to 0.28 ns over, which stays open in
+       ``signoff/pending`` (``target-clock-gates``)
    * - NL-3
      - A clock form judged on estimates that the routed wires do not keep
        repeats 1.0, whose balancing held 0.26 ns on placement estimates and
@@ -382,10 +384,13 @@ commit that records them in the README, with the runs that they name
      - ``runs/clock_estimate_1_0.txt`` and ``runs/clock_estimate_1_0_rc.txt``
        (1.0); ``runs/clock_estimate.txt`` (2.0's routed tree, written by
        ``make signoff``)
-     - open: on run Z1 the balanced global-route estimate spread 0.285 ns
-       and the routed tree 0.327 ns, 274 of 296 branch means within 50 ps
-       after a common shift of 0.126 ns; sign-off's skew is 0.311 ns, above
-       the target of 0.30 ns
+     - open: on run Z1 (and C20, identical) the balanced global-route
+       estimate spread 0.285 ns and the routed tree 0.327 ns, 274 of 296
+       branch means within 50 ps after a common shift of 0.126 ns;
+       sign-off's skew is 0.311 ns, above the target of 0.30 ns, in
+       ``signoff/pending`` (``target-clock-skew``); runs Z3 to Z5 tried
+       smaller tree buffers and spread wider at global route
+       (``runs/clock_forms.rst``)
    * - NL-4
      - The floorplan sizes the die from the cell area and spreads each pin
        group between the macro rows, so a few hundred um2 more logic or a
@@ -411,9 +416,9 @@ commit that records them in the README, with the runs that they name
      - ``make compare-slack``: the flow's final slack of the whole design
        and of each port group against sign-off's, within 10 ps, with a
        negative test that shifts one group by 20 ps
-     - closed on run S20: the whole design and every compared port group
-       within 0.6 ps of sign-off at both corners (13 compared); the groups
-       with more than 2 ns of setup were not compared
+     - closed on runs S20 and C20: the whole design and every compared
+       port group within 0.6 ps of sign-off at both corners (13 compared);
+       the groups with more than 2 ns of setup were not compared
    * - NL-6
      - 1,091 hold cells in 1.1 (17,814 um2) cost area and power, and most
        of them were placed against a hold margin of 0.05 ns on estimates.
@@ -422,11 +427,15 @@ commit that records them in the README, with the runs that they name
        0.025 ns in the two routed rounds, on timing that equals sign-off's.
      - ``make measure-routed``: hold cells by class (SRAM inputs, return
        bus, functional, scan shift), against 1.1's total
-     - open: 983 cells in S20 (SRAM inputs 849, return bus 9, functional 9,
-       scan shift 116), against the target of 600; the SRAM inputs' cells
-       answer the macros' hold time (0.11 to 0.41 ns on ``A_DIN`` in the
-       kit's fast Liberty), with their clock pins inside the registers'
-       spread
+     - open: 983 cells in S20 and C20 (SRAM inputs 849, return bus 9,
+       functional 9, scan shift 116), against the target of 600, in
+       ``signoff/pending`` (``target-hold-cells``); the SRAM inputs' cells
+       answer the macros' hold time (up to 0.384 ns on ``A_DIN`` in the
+       kit's fast Liberty), and a model on Z1's pins puts 600 in all about
+       0.15 ns of earlier memory clock away at the fast corner, as wide as
+       the skew target; run Z5, which repaired hold only after balancing,
+       ended at 773 cells (SRAM inputs 730) with 0.390 ns of skew (S25,
+       ``runs/clock_forms.rst``)
    * - R20-1
      - Clock forms judged at global route repeat 1.0's error: 0.43 ns there
        became 0.64 ns once routed, never traced.
@@ -437,7 +446,7 @@ commit that records them in the README, with the runs that they name
        50 ps of the routed ones after their common shift.
      - as NL-3
      - open, as NL-3: the estimate held on Z1 and Z2, and the tree is not
-       yet within the target
+       within the target at the release
    * - R20-2
      - A fixed 0.40 ns bound on the clock gates cannot be met by a gate
        that clocks about 76 registers under a fanout limit of 8.

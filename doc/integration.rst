@@ -10,7 +10,10 @@ left to the chip. What is seen at each port, cycle by cycle, is given in the
 Witham-BTS interface.
 
 Each measured figure names the run that gave it, and the runs are listed in
-the run table. The hand-off views come from the routed database of run K10.
+the run table. The sections up to Release 1.1 describe releases 1.0 and 1.1;
+section Release 2.0 gives what release 2.0 changes and its own figures, and
+where it gives a figure, that figure replaces the earlier one. For 1.0 and
+1.1, the hand-off views come from the routed database of run K10.
 Run S10, ``make signoff`` in a clean clone, took that database through the
 sign-off command with SIGNOFF PASS, with the kit's extra DRC rules left out,
 and accepted its views. The pin and supply figures below were read from the
@@ -483,21 +486,50 @@ The ECO changes no path among the block's worst: run N6 signed it off with
 setup +0.095 ns and hold +0.024 ns, against +0.096 and +0.025 ns in S10,
 and the figures below are otherwise those of 1.0.
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
-Release 2.0 is a new layout of the block with the function of release 1.1,
-now in the RTL, for the chip's next tape-out. It is not released yet. The
-die (2,494.80 by 1,247.40 um), every pin's position, layer and shape, and the
-pin order stay exactly as in 1.1: the floorplan reads them from a table taken
-from 1.1's floorplan, and a check holds the placed design and the hand-off
-LEF to that table. Everything inside the outline is new, so when 2.0 is
-released, replace every view of 1.1, the LEF abstract too: its obstructions
-may differ, while its die and pins do not. ``make views`` writes the 2.0
-views into ``build/witham_bts/views`` with the same names as before. The
-clock tree no longer carries a non-default rule after the first routed
-repair round, as in 1.1. The figures below are 1.0's and 1.1's until 2.0 is
-released.
+Release 2.0 is commit ``e6a1dbf``, a new layout of the block with the
+function of release 1.1, now in the RTL, for the chip's next tape-out. Run
+C20 was ``make signoff`` in one clean clone of that commit with an empty
+build folder, and run L20 was ``signoff run --release`` on C20's files; both
+gave SIGNOFF PASS. Every stage database, the final DEF, netlist and views of
+C20 are identical to those of the working run Z1, whose records the run
+table also gives.
+
+The die (2,494.80 by 1,247.40 um), every pin's position, layer and shape,
+and the pin order are exactly 1.1's: the floorplan reads them from a table
+taken from 1.1's floorplan, and a check holds the placed design and the
+hand-off LEF to that table. Everything inside the outline is new. Replace
+every view of 1.1 with C20's: the GDS, netlist, SPEF, Liberty models and
+constraints. The LEF abstract of C20 compared equal to 1.0's in every
+statement (815 pins, 913 port shapes, 1,099 obstructions,
+``runs/release_2_0_abstract_check.txt``), so a floorplan that holds 1.0's
+abstract needs no change, though the request for 2.0 allowed its
+obstructions to change. ``make views`` writes the 2.0 views into
+``build/witham_bts/views`` with the same names as before, and the views
+check passed all 34 of its checks on them. As in 1.1, the clock tree carries
+no non-default rule after the first routed repair round.
+
+The clock tree is new, and so are its latencies. Balance your clock to the
+mean register latency of this table, from the views of C20, in place of
+1.0's table in section Clock latency. The earliest and latest sinks are the
+models' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` values;
+at the slow corner they lie 0.311 ns apart, against 0.64 ns in 1.0.
+
+=======  ==========  ========  ========  ==========================
+Corner   Transition  Earliest  Latest    Mean register latency,
+         at ``clk``  sink      sink      from the sg13g2_buf_4 input
+         (rise)
+=======  ==========  ========  ========  ==========================
+slow     0.195 ns    2.011 ns  2.322 ns  2.295 ns
+typical  0.116 ns    1.295 ns  1.551 ns  1.470 ns
+fast     0.068 ns    0.892 ns  1.116 ns  1.012 ns
+=======  ==========  ========  ========  ==========================
+
+The port budgets are unchanged. At sign-off the paths from ``out_ready``
+into the memory enables have +0.270 ns and those from ``scan_en`` into the
+clock gates +0.258 ns, against +0.128 and +0.096 ns in 1.0.
 
 Figures
 -------
@@ -505,19 +537,20 @@ Figures
 =============================================  ==========================================  =================
 Figure                                         Value                                       Run
 =============================================  ==========================================  =================
-outline, width by height                       2,494.80 by 1,247.40 um                     S10
-standard cells                                 34,832 synthesized, 33,290 of them logic    S10
-worst setup slack, slow                        +0.096 ns                                   S10
-worst hold slack, every mode and corner        +0.025 ns                                   S10
-power in the sustained workload                87.08 mW at the typical corner              S10
-static IR drop, ``VDD`` and ``VSS``            0.061% and 0.060%, ideal supplies at the    S10
+outline, width by height                       2,494.80 by 1,247.40 um                     C20
+standard cells                                 34,823 synthesized, 33,323 of them logic    C20
+worst setup slack, slow                        +0.124 ns                                   C20
+worst hold slack, every mode and corner        +0.029 ns                                   C20
+power in the sustained workload                87.45 mW at the typical corner              C20
+static IR drop, ``VDD`` and ``VSS``            0.086% and 0.057%, ideal supplies at the    C20
                                                TopMetal1 pins
-mean register latency, from the buf_4 input    2.282 ns (slow), 1.452 ns (typical),        views of K10
-                                               0.953 ns (fast)
-scan chain length                              6 chains of 521 flops and 2 of 520          S10
-DRC, the kit's main rules                      0 markers in 590 rules                      S10
-LVS                                            clean                                       S10
-chip-level port slack against flat timing      within 20.3 ps (setup, slow) and 13.9 ps    S10
+mean register latency, from the buf_4 input    2.295 ns (slow), 1.470 ns (typical),        views of C20
+                                               1.012 ns (fast)
+clock skew, registers and macro clock pins     0.311 ns (slow)                             C20
+scan chain length                              6 chains of 521 flops and 2 of 520          C20
+DRC, the kit's main rules                      0 markers in 590 rules                      C20
+LVS                                            clean                                       C20
+chip-level port slack against flat timing      within 19.4 ps (setup, slow) and 16.4 ps    C20
                                                (hold, fast)
 =============================================  ==========================================  =================
 
@@ -535,8 +568,8 @@ outline it is the only layer on which you can route, apart from the strips
 along the north and south edges. Your TopMetal2 straps also carry the block's
 supply (section Layers and supply).
 
-The kit's extra DRC rules were not run on this layout. Run S10 checked only
-the kit's main rules and found no marker. The sign-off configuration leaves
+The kit's extra DRC rules were not run on the layouts of 1.0, 1.1 or 2.0.
+Runs S10, C11 and C20 checked only the kit's main rules and found no marker. The sign-off configuration leaves
 the extra rules out, as a release run does above 10,000 cells, because their
 parts run on one core each and take hours on this die. They were run once on
 the layout of run S5, which still had abutted macros. Every part but
