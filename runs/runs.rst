@@ -149,3 +149,35 @@ there, their figures the flow's at global route; Z5 ran to the final
 database, and S25 is ``make signoff`` on it. Q9 timed ``.ci/run`` in a clean
 clone of ``e6a1dbf``; it is given in the README.
 
+
+Release 2.0 in brief
+--------------------
+
+The verdict lines, wall times and comparison below are those of
+``runs/release_2_0.rst``, which gives the rest.
+
+.. code-block:: text
+
+   C20  SIGNOFF PASS witham_bts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   C20  routed checks: all 15 pass
+   C20  exit 0 2026-12-25 17:01:31 after 7609 s
+   L20  SIGNOFF PASS witham_bts: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   L20  release exit 0 2026-12-25 17:31:50 after 1819 s
+
+C20, ``make signoff`` from synthesis to the own routed checks, took
+2 h 6 min 49 s from 14:54:42 UTC, and L20 30 min 19 s, on a machine shared
+with the runs P20 and Z3 to Z5.
+
+=======================  ==========  ==========  ==========  ==========  ==========
+Figure                   C10         C11         L11         C20         L20
+=======================  ==========  ==========  ==========  ==========  ==========
+verdict                  PASS        PASS        PASS        PASS        PASS
+setup slack (ns)         +0.0956     +0.0953     +0.0953     +0.1237     +0.1237
+hold slack (ns)          +0.0245     +0.0245     +0.0245     +0.0286     +0.0286
+power (mW)               87.076      87.087      87.087      87.448      87.448
+IR drop                  0.061%      0.061%      0.061%      0.086%      0.086%
+DRC markers, main rules  0           0           0           0           0
+port skew (ns)           0.4268      0.4267      0.4267      0.1603      0.1603
+clock skew (ns)          0.640       0.639       n/a         0.311       0.311
+hold cells               1,091       1,091       n/a         983         n/a
+=======================  ==========  ==========  ==========  ==========  ==========
