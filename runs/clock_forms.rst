@@ -279,7 +279,8 @@ Runs:
   balanced band (one buffer came out). At global route after balancing the
   sinks spread over 0.391 ns, and the route stage inserted 727 hold cells
   for 392 endpoints. Z5 ran to the final database and S25 signed it off:
-  SIGNOFF PASS, 29 checks. Setup +0.054 ns (lane z's final add into
+  SIGNOFF PASS, 29 checks, and its own routed checks passed, 15 of 15.
+  Setup +0.054 ns (lane z's final add into
   ``out_data[191]``), hold +0.030 ns, clock skew 0.390 ns, power 84.59 mW at
   sign-off (84.28 mW in the routed measurement, the clock network 29.59 mW
   against Z1's 32.40 mW), 773 hold cells (SRAM inputs 730, scan shift 29,

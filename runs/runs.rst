@@ -76,6 +76,7 @@ Z4     leaf buf_8, memories early   groute   -0.309      -0.333    +0.020    n/a
 Z5     leaf buf_8, hold at groute   touch    +0.054      0.000     +0.030    n/a          0 router  530,655     clock forms
 S25    Z5 under ``make signoff``    signoff  +0.054      0.000     +0.030    n/a          0 main    530,655     clock forms
 Q9     CI at ``e6a1dbf``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
+Q10    CI at ``0453be0``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -146,8 +147,8 @@ attempts at the power and hold-cell targets from Z1's placement, in a build
 folder of their own with flows that are not committed (their changes are in
 ``runs/clock_forms.rst``): Z3 and Z4 were judged at global route and stopped
 there, their figures the flow's at global route; Z5 ran to the final
-database, and S25 is ``make signoff`` on it. Q9 timed ``.ci/run`` in a clean
-clone of ``e6a1dbf``; it is given in the README.
+database, and S25 is ``make signoff`` on it. Q9 and Q10 timed ``.ci/run`` in
+clean clones of ``e6a1dbf`` and ``0453be0``; they are given in the README.
 
 
 Release 2.0 in brief

@@ -104,7 +104,8 @@ report but left 154 slew misses of the flow's own limit and was not signed
 off. Runs Z3 to Z5, after the release commit, tried smaller clock buffers
 and hold repair after the clock balance for power and hold cells
 (`runs/clock_forms.rst`); none is released. Z5 was signed off (run S25,
-SIGNOFF PASS) at 84.59 mW and 773 hold cells, both still above their
+SIGNOFF PASS, own routed checks 15 of 15) at 84.59 mW and 773 hold cells,
+both still above their
 targets, with 0.390 ns of skew and +0.054 ns of setup, so it does not
 replace the released layout.
 
@@ -366,9 +367,11 @@ memory models' negative test `check-memory-model-selftest`). Make runs three
 steps at a time, the sign-off bench first, with every step's thread count
 fixed (`TEST_JOBS` in the Makefile).
 
-`.ci/run` in a clean clone of the release commit `e6a1dbf`, whose files
-for CI are this commit's, with an empty HOME took 13 min 16 s (run Q9, 796 s),
-beside the sign-off run of run S25 on the same machine. In a clean clone of
+`.ci/run` in a clean clone of commit `0453be0`, whose files for CI are
+this commit's, with an empty HOME took 12 min 46 s (run Q10, 766 s), beside
+the own routed checks of run S25 for its first eleven minutes. In a clean
+clone of the release commit `e6a1dbf` it took 13 min 16 s (run Q9, 796 s),
+beside the sign-off run of S25. In a clean clone of
 `07a9909` on an otherwise idle machine it took 13 min 49 s (run Q8, 829 s),
 and in a clean clone of `6bd05b5` 16 min 30 s (run Q7, 990 s), at a lower
 priority (`nice -n 5`) beside the route stage of run Z1 on eight threads.
