@@ -151,8 +151,8 @@ database, and S25 is ``make signoff`` on it. Q9 and Q10 timed ``.ci/run`` in
 clean clones of ``e6a1dbf`` and ``0453be0``; they are given in the README.
 
 
-Release 2.0 in brief
---------------------
+Release 2.0 summary
+-------------------
 
 The verdict lines, wall times and comparison below are those of
 ``runs/release_2_0.rst``, which gives the rest.
