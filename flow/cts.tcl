@@ -6,18 +6,16 @@ set_thread_count $thread_count
 load_stage $build_dir/3_place.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Build one tree from clk, with leaf clusters inside the kit's fanout limit
-# of 8 and buffers 100 um apart. Dummy loads are left out, because the tree
-# builder finds no layout master for its dummy inverter here and stops
-# (CTS-0118). With clock gates and memory clock pins on leaves of their own
-# (-macro_clustering_max_diameter 60) and buffers 200 um apart, the sinks
-# spread over 1.88 ns at global route, with 200 um alone over 1.03 ns, and
-# with these settings over 0.59 ns (runs A1 to A3, runs/clock_forms.rst).
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -dont_use_dummy_load
-repair_clock_nets
-source flow/clock_split.tcl
+# Build the clock tree by position, a tree for each region fed by a trunk
+# along the west column and the channels (flow/clock_tree.tcl)
+source flow/clock_tree.tcl
+set tree_roots [build_clock_tree]
 global_connect
+detailed_placement
+estimate_port_budgets -placement
+source flow/clock_rc.tcl
+pad_clock_regions $tree_roots
+source $platform_dir/setRC.tcl
 detailed_placement
 
 # Read the constraints again on the propagated tree, so that port budgets

@@ -107,7 +107,7 @@ place-early: $(FLOW_BUILD)/3_place.odb
 
 # Clock tree and its repair
 $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum flow-force
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_split.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/place.sum)
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SDC) flow/cts.tcl flow/clock_tree.tcl flow/clock_rc.tcl flow/clock_split.tcl flow/clock_branches.tcl $(FLOW_STAMPS)/place.sum)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sum | $(FLOW_BUILD)/3_place.odb
 	$(call flow_run,4_cts,$(OPENROAD_RUN) flow/cts.tcl)

@@ -224,6 +224,18 @@ locked limits hold the die area to 3,111,900 to 3,112,100 um2.
 
 ## What is closed and what is open
 
+At this commit the flow builds a second layout of release 2.0, form H1: the
+clock tree is built by position by `flow/clock_tree.tcl`, one tree for each
+floorplan region fed by a trunk along the west column and the channels, with
+each clock gate moved to its registers and driving a tree at the fanout limit
+(`runs/clock_forms.rst` is brought up to date with the release runs). Run S26,
+`make signoff` on H1 in a clone of this flow whose build folder held run Z1's
+placement (which a build from synthesis reproduces, as C20 showed), gave
+SIGNOFF PASS with +0.258 ns of setup, +0.030 ns of hold and 71.50 mW. This
+commit is its release candidate: its release runs from one clean clone are
+recorded in the commit after it. Until then the released 2.0 is `e6a1dbf`,
+and the 2.0 figures in this README are those of its runs C20 and L20.
+
 At this commit releases 1.0 (`aacd7a7`), 1.1 (`f2a816d`) and 2.0
 (`e6a1dbf`) are released and signed off. The figures of this README for 2.0
 come from runs C20 and L20 of commit `e6a1dbf`; this commit changes only
