@@ -8,8 +8,9 @@ spef=${CLOCK_ESTIMATE_SPEF:-build/signoff/full/parasitics/slow_1p08V_125C.spef}
 rm -rf "$work"
 mkdir -p "$work"
 
-# Copy the parasitics without the first leaf net of the clock tree
-net=$(grep -m 1 -E '^\*[0-9]+ clknet_leaf_[^/\\]*$' "$spef" | cut -d ' ' -f 2)
+# Copy the parasitics without the first leaf net of the clock tree: the
+# tree builder's clknet_leaf_* or a level-1 net of flow/clock_tree.tcl
+net=$(grep -m 1 -E '^\*[0-9]+ (clknet_leaf_[^/\\]*|[rg]tree[^/\\ ]*_l1_[0-9]+_net)$' "$spef" | cut -d ' ' -f 2)
 index=$(grep -m 1 -E "^\*[0-9]+ $net\$" "$spef" | cut -d ' ' -f 1)
 if [ -z "$net" ] || [ -z "$index" ]; then
   echo "selftest: FAIL, $spef names no clock leaf net"

@@ -231,8 +231,10 @@ each clock gate moved to its registers and driving a tree at the fanout limit
 (`runs/clock_forms.rst` is brought up to date with the release runs). Run S26,
 `make signoff` on H1 in a clone of this flow whose build folder held run Z1's
 placement (which a build from synthesis reproduces, as C20 showed), gave
-SIGNOFF PASS with +0.258 ns of setup, +0.030 ns of hold and 71.50 mW. This
-commit is its release candidate: its release runs from one clean clone are
+SIGNOFF PASS with +0.258 ns of setup, +0.030 ns of hold and 71.50 mW, and
+its own routed checks passed but for the clock estimate's negative test,
+which looked for the tree builder's leaf net names and at this commit also
+takes the new tree's. This commit is its release candidate: its release runs from one clean clone are
 recorded in the commit after it. Until then the released 2.0 is `e6a1dbf`,
 and the 2.0 figures in this README are those of its runs C20 and L20.
 
