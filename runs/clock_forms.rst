@@ -134,8 +134,9 @@ again. 487 buffers went in, and 20 branches stayed later than the quantile,
 up to 2.711 ns: the clock pins of the four memories of rows y and z, lane
 z's ``u_gate_dt``, one capture gate and the channel B leaves under the
 tree's row crossings. That gives 0.29 ns at global route, at the target of
-0.30 ns, with the routed shift still to be seen. This is the committed form
-(``flow/cts.tcl``, ``flow/route.tcl``).
+0.30 ns, with the routed shift still to be seen. This was the form of the
+first layout (``flow/cts.tcl`` and ``flow/route.tcl`` at ``e6a1dbf``); the
+second keeps its balance in the route stage under form H1's tree.
 
 The first routed layout, run Z1
 -------------------------------
@@ -210,8 +211,8 @@ second round did not repair, were not traced, and Z2 was not signed off.
 Attempts at power and hold cells, runs Z3 to Z5
 -----------------------------------------------
 
-After the release commit, three runs tried the two targets that Z1 missed
-by most, power and hold cells, each from Z1's placement in a build folder
+After the first layout's release commit, three runs tried the two targets
+that Z1 missed by most, power and hold cells, each from Z1's placement in a build folder
 of its own at six threads, with flow changes that are not committed. Their
 changes against ``e6a1dbf`` are ``runs/attempts_2_0/z3_flow.diff`` to
 ``z5_flow.diff``, and the scripts that measured Z1 and the tree trials are
@@ -297,14 +298,133 @@ spread on this tree, and the hold cells on the SRAM inputs follow the
 memories' own hold time at the fast corner: taking them below 600 needs the
 memory clock pins earlier than the skew target allows.
 
-Not done
---------
+Trees built by position, runs H1 to H3
+--------------------------------------
 
-No form with its own trunk, one tree for each channel and region fed from
-the west column, was built. It would keep every tree net out of the rows,
-but the tree builder balances gated against ungated branches only within
-one tree, so it would need its own balancing across the regions. The A
-runs were judged at global route on an estimate whose agreement with routed
-wires had been shown on release 1.0's tree only; A3b's routed check is Z1,
-and the release run C20 built the same layout (``runs/release_2_0.rst``).
-Z3 and Z4 were judged at global route on the same estimate and not routed.
+The trace of Z1's tree showed where its misses came from. On Z1's final
+database 21 clock nets were longer than 600 um and nine longer than
+1,200 um; eight of the nine, and 12 of the 21, joined sinks of channels A
+and B in one net. The tree builder's register tree and its gates' and
+memories' tree both did so, and such a net routes round row y through the
+west column, since the memories block Metal2 to Metal4 and Metal5 runs east
+and west.
+Under each clock gate it built binary levels over leaves of four registers:
+lane y's ``u_gate_2a`` drove 122 registers through five buffer levels of 55
+buffers, where the fanout limit of 8 needs three levels of 19 buffers. And
+the placer had put some gates by their enables, up to a memory row from
+their registers: lane z's ``u_gate_2a`` sat in channel A over 122 registers
+in channel B. None of the tree builder's settings tried in A1 to A3 and
+Z3 to Z5 changed any of the three, so ``flow/clock_tree.tcl`` builds the
+tree itself, from the clock's structure:
+
+- each clock gate moves to the centroid of its registers, which are
+  clustered by position, by bisection along the longer side, into groups
+  of at most 8 under ``sg13g2_buf_8`` leaf buffers, and these again under
+  ``sg13g2_buf_16`` until at most 8 are left; the gate, whose only size is
+  weak, drives one ``sg13g2_buf_16`` beside it, which drives them;
+- each region, the three thirds of channels A and B and the two halves of
+  the east region, gets a tree of its own over its registers, memory clock
+  pins and gates, level by level, each gate entering at the level of its
+  own tree's depth; a group spans at most 450 um (700 um at the top of a
+  gate's tree);
+- a trunk of ``sg13g2_buf_16`` repeaters at most 500 um apart runs from a
+  root beside the ``clk`` pin along the west column and the region's
+  channel to each region's root, so that only the trunks cross the rows,
+  in the west column;
+- whole ``sg13g2_buf_8`` buffers in front of each region's root bring the
+  regions' mean arrivals on placement estimates, with the clock wires priced
+  by ``flow/clock_rc.tcl``, within 0.1 ns of the latest region's;
+- the route stage balances the branches on global routes as before.
+
+A first trial on Z1's placement, before the gate buffer was added, had the
+gates drive their trees' tops directly: the gated registers came up to
+1.6 ns after their gates and the sinks spread over 1.75 ns on placement
+estimates. With the buffer beside each gate they spread over 0.47 ns, and
+this is form H1.
+
+Run H1 is ``make final`` with form H1 from Z1's placement (the database
+that C20 rebuilt from synthesis byte for byte), at eight threads, in a
+clone of ``54f40e1`` with the flow of commit ``97bf574`` (whose comments
+were written after the run); S26 is
+``make signoff`` on it. Figures from the own routed checks of S26 and its
+sign-off run; the release run C21 rebuilt H1 byte for byte and wrote the
+same routed measurements (``runs/routed_measurements.txt``):
+
+=====================================  ================  ================
+Figure                                 Z1 (C20)          H1 (S26)
+=====================================  ================  ================
+setup, slow, sign-off (ns)             +0.1237           +0.2583
+hold, fast, sign-off (ns)              +0.0286           +0.0303
+power, typical, sign-off (mW)          87.45             71.50
+clock network power (mW)               32.40             16.58
+skew, registers and memories (ns)      0.311             0.264
+insertion delay, slow (ns)             2.134 to 2.445    1.864 to 2.129
+gates within their bounds              13 of 30          24 of 30
+longest clock net (um)                 2,332             708
+clock wire (mm), nets, buffers         154.0, 1,747,     126.5, 1,191,
+                                       1,716             1,160
+hold cells                             983               788
+=====================================  ================  ================
+
+H1's 1,160 clock buffers are 759 of the tree (25 trunk repeaters, 28 in
+front of the region roots) and 401 ``sg13g2_buf_4`` of the global-route
+balance, which left no branch late; its longest net is the top of lane z's
+``u_gate_2b`` tree. The worst setup path is now ``out_ready``'s budget into
+lane z's ``u_gate_1b`` (+0.259 ns); the final adds that limited Z1 have
++0.317 ns (``out_data[127]``) and +0.418 ns (``out_data[191]``). The six
+gates over their bounds are the five with 64 registers, 1 to 20 ps over, the
+top of each tree driven by one buffer over a 700 um line of capture flops or
+a lane's spread, and ``u_output_register/u_gate_valid``, 0.15 ns over, whose
+one register sits behind the buffer that every gate drives, where the bound
+of a one-register gate allows none. Of the 788 hold cells 718 delay SRAM
+inputs.
+
+The estimate against the routed wires (review finding R20-1). On H1's
+first routed database, extracted, the branch means came 0.047 ns earlier on
+average than on the balanced global routes (Z1: 0.126 ns; H1's nets carry no
+non-default rule); 120 of the 284 branch means lie within 50 ps of the
+estimate as they are and 267 once that shift is taken out, the largest
+difference being 95 ps, lane y's ``u_gate_3b``. The estimate and the
+routed wires now agree within 0.05 ns on the mean, but not on every branch,
+so H1 was judged, as Z1 was, on its routed and extracted database.
+
+H1 missed two targets, hold cells and the gates' bounds, and one run
+tried each from H1's flow, in build folders of their own from the same
+placement:
+
+- H2: the memory clock pins enter their region's tree a level up, one
+  buffer earlier than the registers; the route stage balances them to
+  0.15 ns before the registers' target instead of to it (Z5's change to
+  ``balance_branches``, with a larger offset); and hold is repaired only
+  after the balance, in the route stage and the routed rounds, as in Z5.
+  The hold model on Z1's pins put 600 cells at about 0.15 ns of earlier
+  memory clock at the fast corner. S27 is ``make signoff`` on H2:
+  SIGNOFF PASS, setup +0.252 ns, hold +0.030 ns, 71.49 mW, and 671 hold cells (SRAM inputs 664,
+  scan shift 6, functional 1), 117 fewer than H1, still above 600; the
+  memory clock pins early by design widen the skew over registers and
+  memory clock pins to 0.310 ns, 10 ps over its target, where H1 has
+  0.264 ns (``runs/attempts_2_0/h2_routed_measurements.txt``). Its own
+  routed checks ran on the flow before the negative test's fix of
+  ``f245792`` and failed only in that test, as S26's did. Taking the hold
+  cells to 600 would, by that model, need the memories earlier still,
+  against the skew target, so H2 is not released.
+- H3: the two structural causes of the gates' misses. A gate with one
+  register drives it itself, and where the top of a gate's tree spans more
+  than 450 um, two buffers beside the gate each drive half of it. Run H3
+  ran to the final database (flow figures; no sign-off run, and its power
+  was not measured, because the workload activity of S26 names H1's clock
+  nets, ``runs/attempts_2_0/h3_routed_measurements.txt``): 26 of the 30
+  gates within their bounds, ``u_gate_valid`` among them, but the two
+  capture-position gates and the ``u_gate_2b`` of lanes y and z, which now
+  drive two buffers, stay 4 to 12 ps over: the second buffer slows the
+  gate itself by about 0.075 ns, which raises the bound by as much, and
+  the halves of the tree below came out no faster than H1's whole. The
+  clock skew was 0.238 ns and the longest clock net 593 um, but the global
+  route balance added 573 buffers (H1: 401), hold cells rose to 808, and
+  setup fell to +0.069 ns, on lane y's final add into ``out_data[127]``,
+  which the routed repair rounds left at that. H3 is not released. The
+  kit's clock gates come in one size only, so no gate can drive the top of
+  a wide tree itself.
+
+The flow changes of H2 and H3 against H1's are
+``runs/attempts_2_0/h2_flow.diff`` and ``h3_flow.diff``.

@@ -71,12 +71,20 @@ Q8     CI at ``07a9909``            test     n/a         n/a       n/a       n/a
 P20    Z1 under ``--release``       signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     release 2.0
 C20    2.0 in a clean clone         signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     release 2.0
 L20    C20 under ``--release``      signoff  +0.124      0.000     +0.029    n/a          0 main    530,655     release 2.0
-Z3     buf_8 tree below the root   groute   -0.211      -0.606    +0.004    n/a          n/a       530,655     clock forms
+Z3     buf_8 tree below the root    groute   -0.211      -0.606    +0.004    n/a          n/a       530,655     clock forms
 Z4     leaf buf_8, memories early   groute   -0.309      -0.333    +0.020    n/a          n/a       530,655     clock forms
 Z5     leaf buf_8, hold at groute   touch    +0.054      0.000     +0.030    n/a          0 router  530,655     clock forms
 S25    Z5 under ``make signoff``    signoff  +0.054      0.000     +0.030    n/a          0 main    530,655     clock forms
 Q9     CI at ``e6a1dbf``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 Q10    CI at ``0453be0``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
+H1     Z1's placement, tree H1      touch    +0.259      0.000     +0.030    n/a          0 router  530,655     clock forms
+S26    H1 under ``make signoff``    signoff  +0.258      0.000     +0.030    n/a          0 main    530,655     clock forms
+H2     H1, memories a level up      touch    +0.251      0.000     +0.030    n/a          0 router  530,655     clock forms
+S27    H2 under ``make signoff``    signoff  +0.252      0.000     +0.030    n/a          0 main    530,655     clock forms
+H3     H1, two gate buffers         touch    +0.069      0.000     +0.030    n/a          0 router  530,655     clock forms
+Q11    CI at ``f245792``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
+C21    2.0 second layout, clone     signoff  +0.258      0.000     +0.030    n/a          0 main    530,655     release 2.0
+L21    C21 under ``--release``      signoff  +0.258      0.000     +0.030    n/a          0 main    530,655     release 2.0
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -150,6 +158,16 @@ there, their figures the flow's at global route; Z5 ran to the final
 database, and S25 is ``make signoff`` on it. Q9 and Q10 timed ``.ci/run`` in
 clean clones of ``e6a1dbf`` and ``0453be0``; they are given in the README.
 
+H1 to H3 build the clock tree by position (``flow/clock_tree.tcl``), each
+from Z1's placement in a clone with a build folder of its own; H1 at eight
+threads, H2 and H3 at six. H1's flow is that of commit ``97bf574``, H2's
+and H3's differ from it as ``runs/attempts_2_0/h2_flow.diff`` and
+``h3_flow.diff`` show. S26 and S27 are ``make signoff`` on H1 and H2. C21
+and L21 are the release runs of 2.0's second layout, in one clean clone of
+``f245792``, which adds to ``97bf574`` only a fix of the clock estimate's
+negative test, recorded in ``runs/release_2_0.rst``. Q11 timed ``.ci/run``
+in a clean clone of ``f245792``; it is given in the README.
+
 
 Release 2.0 summary
 -------------------
@@ -182,3 +200,37 @@ port skew (ns)           0.4268      0.4267      0.4267      0.1603      0.1603
 clock skew (ns)          0.640       0.639       n/a         0.311       0.311
 hold cells               1,091       1,091       n/a         983         n/a
 =======================  ==========  ==========  ==========  ==========  ==========
+
+
+Release 2.0 summary, second layout
+----------------------------------
+
+The verdict lines, wall times and comparison below are those of
+``runs/release_2_0.rst``, which gives the rest. The second layout,
+commit ``f245792``, supersedes the first.
+
+.. code-block:: text
+
+   C21  SIGNOFF PASS witham_bts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   C21  routed checks: all 15 pass
+   L21  SIGNOFF PASS witham_bts: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   L21  release exit 0 2026-12-25 23:34:03 after 1300 s
+
+C21, ``make signoff`` from synthesis to the own routed checks, took
+1 h 40 min 36 s from 21:53:01 UTC, and L21 21 min 40 s from 23:12:23,
+beside C21's own routed checks, on a machine shared with runs H3 and Q11
+and the end of S27.
+
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                   C10         C11         L11         C20         C21         L21
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+verdict                  PASS        PASS        PASS        PASS        PASS        PASS
+setup slack (ns)         +0.0956     +0.0953     +0.0953     +0.1237     +0.2583     +0.2583
+hold slack (ns)          +0.0245     +0.0245     +0.0245     +0.0286     +0.0303     +0.0303
+power (mW)               87.076      87.087      87.087      87.448      71.499      71.499
+IR drop                  0.061%      0.061%      0.061%      0.086%      0.057%      0.057%
+DRC markers, main rules  0           0           0           0           0           0
+port skew (ns)           0.4268      0.4267      0.4267      0.1603      0.1500      0.1500
+clock skew (ns)          0.640       0.639       n/a         0.311       0.264       n/a
+hold cells               1,091       1,091       n/a         983         788         n/a
+=======================  ==========  ==========  ==========  ==========  ==========  ==========

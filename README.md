@@ -14,12 +14,14 @@ with a redesigned clock tree and flow timing that agrees with sign-off.
 
 ![Routed design](runs/layout_small.png)
 
-The picture is the routed layout of release 2.0, run C20
+The picture is the routed layout of release 2.0, run C21
 (`runs/layout_routed.png` at full size). Its routed clock tree, drawn from the
 final database with the clock gates in orange and the clock buffers in black,
-is below; the memories are grey.
+is below; the memories are grey. One tree serves each floorplan region, and
+the trunks that feed them run from the root beside the `clk` pin along the
+west column and the channels.
 
-![Clock tree of release 2.0, run C20](runs/clock_tree.png)
+![Clock tree of release 2.0, run C21](runs/clock_tree.png)
 
 Release 1.0's routed layout is `runs/layout_routed.png` at commit `aacd7a7`,
 and release 1.1's, with the ECO's cells marked, is
@@ -31,7 +33,8 @@ and release 1.1's, with the ECO's cells marked, is
 |---|---|---|---|---|
 | 1.0 | `aacd7a7` | the first release of the block | S10 (`make signoff` in a clean clone), L10 (`--release`), B10 (a second clean clone, identical databases), C10 (rebuilt from synthesis in the clean clone of 1.1's release commit, identical databases, SIGNOFF PASS) | every view |
 | 1.1 | `f2a816d` | the occupied-level mask in bits 79:64 of every status reply, as an ECO on 1.0's final routed database | C11 (`make signoff` in one clean clone of `f2a816d`, after C10), L11 (`--release` on C11's files) | the GDS, the netlist, the SPEF and the Liberty models; the LEF abstract is unchanged |
-| 2.0 | `e6a1dbf` | a new layout: the 1.1 function in the RTL (frozen at `6f16c84`), 1.1's die and pins from a table, a clock tree balanced on global routes, flow timing equal to sign-off's | C20 (`make signoff` in one clean clone of `e6a1dbf`, databases identical to Z1's), L20 (`--release` on C20's files) | every view; the request allowed the abstract's obstructions to change while its die and pins do not, and C20's LEF abstract came out equal to 1.0's |
+| 2.0, first layout | `e6a1dbf` | a new layout: the 1.1 function in the RTL (frozen at `6f16c84`), 1.1's die and pins from a table, the tree builder's clock tree balanced on global routes, flow timing equal to sign-off's | C20 (`make signoff` in one clean clone of `e6a1dbf`, databases identical to Z1's), L20 (`--release` on C20's files) | superseded by `f245792`, whose views replace these |
+| 2.0 | `f245792` | the second layout of 2.0: as the first, with the clock tree built by position (form H1), one tree for each floorplan region fed by a trunk, each clock gate at its registers | C21 (`make signoff` in one clean clone of `f245792`), L21 (`--release` on C21's files) | every view; the die and pins are 1.1's, and the abstract's obstructions were allowed to change; C21's LEF abstract came out equal to 1.0's (`runs/release_2_0_abstract_check.txt`) |
 
 Each release is rebuilt from its own commit: clone it, make `build/` a link
 to an empty folder, and run `make signoff`. The locked bench is now 1.1's,
@@ -54,60 +57,60 @@ L11 at commit `f2a816d` unless the row names another run.
 
 ### Release 2.0
 
-Release 2.0 is commit `e6a1dbf`, built by `make final` from the merged RTL. The
-floorplan reads 1.1's die, core and pins from `flow/pins.tsv`; the placement
-gives the stall net and the clock gates' test enables trees by position of
-their own; the clock tree is the tree builder's tree of 1.0, balanced on
-global routes with the clock wires priced as extraction prices them; every
-routed stage is timed as sign-off times it; two routed repair rounds reroute
-only the nets they change. The placements and clock forms tried, and the
-trace of 1.0's clock estimates that decided how to judge them, are in
-`runs/clock_forms.rst`.
+Release 2.0 is commit `f245792`, the second layout of 2.0, built by `make
+final` from the merged RTL. The floorplan reads 1.1's die, core and pins from
+`flow/pins.tsv`; the placement gives the stall net and the clock gates' test
+enables trees by position of their own; the clock tree is built by position
+(`flow/clock_tree.tcl`, form H1): each clock gate moves to its registers and
+drives them through one buffer and a tree at the fanout limit of 8, each
+floorplan region gets a tree of its own, trunks of repeaters feed the regions
+from a root beside the `clk` pin along the west column and the channels, and
+the route stage balances the branches on global routes with the clock wires
+priced as extraction prices them; every routed stage is timed as sign-off
+times it; two routed repair rounds reroute only the nets they change. The
+first layout, commit `e6a1dbf`, used the tree builder's tree in the same flow
+and missed six of the job targets (column "first layout", runs C20 and L20);
+the second replaces it. The placements and clock forms tried, the trace of
+the clock estimates against the routed wires and the attempts after the
+first layout are in `runs/clock_forms.rst`.
 
-In one fresh clone of `e6a1dbf` with an empty build folder and an empty
+In one fresh clone of `f245792` with an empty build folder and an empty
 HOME, `make signoff` built 2.0 from synthesis, wrote its views, signed it off
-and ran the own routed checks (run C20), and `signoff run
-signoff/witham_bts.toml --release` then read C20's files (run L20). Every
-stage database of C20, its final DEF and netlist, and its LEF, Liberty and
-SDC views are identical to those of run Z1, `make final` in the working
-build folder; its SPEF files and GDS differ from Z1's only in their dates,
-so the figures of Z1 and of S20
-(`make signoff` on Z1's build) are C20's. The record is
-`runs/release_2_0.rst`. The figures below come from C20 and its own routed
-checks (`runs/routed_measurements.txt`) unless the row names another run;
-1.1's are its recorded totals (C11, L11).
+and ran the own routed checks (run C21), and `signoff run
+signoff/witham_bts.toml --release` then read C21's files (run L21).
+Every stage database of C21, its final DEF and netlist, and its LEF,
+Liberty and SDC views are identical to those of run H1, built from Z1's
+placement in a clone of its own; its SPEF files and GDS differ from H1's
+only in their dates (KLayout found the layouts equal), so the figures of H1
+and of S26 (`make signoff` on H1's build) are C21's. The record is `runs/release_2_0.rst`. The figures below come
+from C21 and its own routed checks (`runs/routed_measurements.txt`) unless
+the row names another run; 1.1's are its recorded totals (C11, L11).
 
-| Target | Bound | 1.1 | 2.0 | Run |
-|---|---|---|---|---|
-| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `tb/pending` gone and the missed job targets in `signoff/pending` under keys of the project's own | C20 |
-| Setup at the slow corner, sign-off | at least +0.20 ns (job target) | +0.095 ns | +0.124 ns, missed: the final adds of lanes y and z into `out_data[127]` and `out_data[191]` | C20 |
-| Hold at every corner and mode | at least +0.020 ns | +0.024 ns | +0.029 ns (func and shift, fast) | C20 |
-| Hold cells | at most 600 | 1,091, 17,814 um2 | 983, 16,050 um2, missed: SRAM inputs 849, return bus 9, functional 9, scan shift 116 | C20 |
-| Power, sustained workload, typical | at most 84.0 mW | 87.09 mW | 87.45 mW (sign-off), missed; the measurement's 87.15 mW splits into clock network 32.40, registers 23.79, logic 13.09, macros 17.86 | C20 |
-| Clock skew, registers and macro clock pins, slow | at most 0.30 ns | 0.640 ns | 0.311 ns (sign-off and measurement), missed by 11 ps; insertion 2.134 to 2.445 ns, mean 2.295 | C20 |
-| Clock gates within their derived bounds | each of 30 | about 0.9 ns early (lane gates) | 13 of 30; the other 17 from 0.01 to 0.28 ns over their bounds, the gates 0.48 to 0.87 ns early | C20 |
-| Longest clock net | at most 800 um | 2,341 um | 2,332 um (`clknet_1_0_2_clk`, a net of the gates' and memories' tree across row y), missed | C20 |
-| Clock wire and buffers | reported | 155.3 mm, 1,648 nets, 1,617 buffers | 154.0 mm, 1,747 nets, 1,716 buffers (484 of them balancing at global route) | C20 |
-| Release run | SIGNOFF PASS | SIGNOFF PASS (L11) | SIGNOFF PASS, 30 checks, goals 4 of 4, record 17 of 17 within their bars | L20 |
-| Synthesized cells | within 2% of 34,875 | 34,875 | 34,823 (-0.15%) | C20 |
-| Flow slack against sign-off's | within 10 ps, whole design and each port group | flow 0.11 ns kinder on the port paths | within 0.6 ps on the whole design and every compared group at both corners (setup +0.1237 against +0.1237 ns, hold +0.0286 against +0.0286 ns); groups with more than 2 ns of setup not compared | C20, `runs/flow_signoff_slack.txt` |
-| Die and pins | equal to `flow/pins.tsv` | | 813 of 813 pins and the die equal, on the placed database (CI) and the LEF | C20 |
-| Starting utilization | within half a point of 53% | 53.15% | 53.15% | C20 |
-| Port skew, clock slew | sign-off's clocks check | 0.427 ns, 71 ps | 0.160 ns, 72 ps | C20 |
-| DRC (main rules), LVS, IR drop | no marker, clean, 3% | 0, clean, 0.061% | 0, clean, 0.086% | C20 |
-| Throughput, mutants, coverage | as 1.1 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | C20 |
+| Target | Bound | 1.1 | 2.0, first layout (C20) | 2.0 | Run |
+|---|---|---|---|---|---|
+| Sign-off on the locked limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, with `tb/pending` gone and the two missed job targets in `signoff/pending` under keys of the project's own | C21 |
+| Setup at the slow corner, sign-off | at least +0.20 ns (job target) | +0.095 ns | +0.124 ns, missed | +0.258 ns (`out_ready` into lane z's `u_gate_1b`); the final adds into `out_data[127]` +0.317 ns in the flow | C21 |
+| Hold at every corner and mode | at least +0.020 ns | +0.024 ns | +0.029 ns | +0.030 ns (func, fast) | C21 |
+| Hold cells | at most 600 | 1,091, 17,814 um2 | 983, missed | 788, 12,866 um2, missed: SRAM inputs 718, functional 46, scan shift 24, return bus 0 | C21 |
+| Power, sustained workload, typical | at most 84.0 mW | 87.09 mW | 87.45 mW, missed | 71.50 mW (sign-off); the measurement's 71.20 mW splits into clock network 16.58, registers 23.75, logic 13.01, macros 17.86 | C21 |
+| Clock skew, registers and macro clock pins, slow | at most 0.30 ns | 0.640 ns | 0.311 ns, missed | 0.264 ns; insertion 1.864 to 2.129 ns, mean 1.979 | C21 |
+| Clock gates within their derived bounds | each of 30 | about 0.9 ns early (lane gates) | 13 of 30, missed | 24 of 30, missed: the five gates of 64 registers 1 to 20 ps over, `u_output_register/u_gate_valid` 0.15 ns over | C21 |
+| Longest clock net | at most 800 um | 2,341 um | 2,332 um, missed | 708 um (the top of lane z's `u_gate_2b` tree) | C21 |
+| Clock wire and buffers | reported | 155.3 mm, 1,648 nets, 1,617 buffers | 154.0 mm, 1,747 nets, 1,716 buffers | 126.5 mm, 1,191 nets, 1,160 buffers (759 in the tree, 401 balancing at global route) | C21 |
+| Release run | SIGNOFF PASS | SIGNOFF PASS (L11) | SIGNOFF PASS (L20) | SIGNOFF PASS, 30 checks, goals 4 of 4, record 17 of 17 within their bars | L21 |
+| Synthesized cells | within 2% of 34,875 | 34,875 | 34,823 (-0.15%) | 34,823 (-0.15%) | C21 |
+| Flow slack against sign-off's | within 10 ps, whole design and each port group | flow 0.11 ns kinder on the port paths | within 0.6 ps | within 0.4 ps on the whole design and every compared group at both corners (setup +0.2587 against +0.2583 ns, hold +0.0303 against +0.0303 ns); groups with more than 2 ns of setup not compared | C21, `runs/flow_signoff_slack.txt` |
+| Die and pins | equal to `flow/pins.tsv` | | equal | 813 of 813 pins and the die equal, on the placed database (CI) and the LEF | C21 |
+| Starting utilization | within half a point of 53% | 53.15% | 53.15% | 53.15% | C21 |
+| Port skew, clock slew | sign-off's clocks check | 0.427 ns, 71 ps | 0.160 ns, 72 ps | 0.150 ns, 92 ps | C21 |
+| DRC (main rules), LVS, IR drop | no marker, clean, 3% | 0, clean, 0.061% | 0, clean, 0.086% | 0, clean, 0.057% | C21 |
+| Throughput, mutants, coverage | as 1.1 | 1000 and 4000 cycles, 30 of 30, 20 of 20 | as 1.1 | 1000 and 4000 cycles, 30 of 30, 20 of 20, lines 98.9%, branches 97.2% | C21 |
 
-The missed targets are listed under the open items below with what limits
-each, and stand in `signoff/pending`. Run Z2, a second layout with three
-further fixes, reached 0.298 ns of skew and +0.185 ns of setup in the flow's
-report but left 154 slew misses of the flow's own limit and was not signed
-off. Runs Z3 to Z5, after the release commit, tried smaller clock buffers
-and hold repair after the clock balance for power and hold cells
-(`runs/clock_forms.rst`); none is released. Z5 was signed off (run S25,
-SIGNOFF PASS, own routed checks 15 of 15) at 84.59 mW and 773 hold cells,
-both still above their
-targets, with 0.390 ns of skew and +0.054 ns of setup, so it does not
-replace the released layout.
+The two missed targets are listed under the open items below with what
+limits each, and stand in `signoff/pending`. The attempts at them after H1,
+runs H2 (memory clock pins a level up, hold repaired after the balance) and
+H3 (two buffers behind the widest gates, a one-register gate driving its
+register itself), are in `runs/clock_forms.rst`; neither is released.
 
 ### Release 1.0
 
@@ -224,87 +227,54 @@ locked limits hold the die area to 3,111,900 to 3,112,100 um2.
 
 ## What is closed and what is open
 
-At this commit the flow builds a second layout of release 2.0, form H1: the
-clock tree is built by position by `flow/clock_tree.tcl`, one tree for each
-floorplan region fed by a trunk along the west column and the channels, with
-each clock gate moved to its registers and driving a tree at the fanout limit
-(`runs/clock_forms.rst` is brought up to date with the release runs). Run S26,
-`make signoff` on H1 in a clone of this flow whose build folder held run Z1's
-placement (which a build from synthesis reproduces, as C20 showed), gave
-SIGNOFF PASS with +0.258 ns of setup, +0.030 ns of hold and 71.50 mW, and
-its own routed checks passed but for the clock estimate's negative test,
-which looked for the tree builder's leaf net names and at this commit also
-takes the new tree's. This commit is its release candidate: its release runs from one clean clone are
-recorded in the commit after it. Until then the released 2.0 is `e6a1dbf`,
-and the 2.0 figures in this README are those of its runs C20 and L20.
-
 At this commit releases 1.0 (`aacd7a7`), 1.1 (`f2a816d`) and 2.0
-(`e6a1dbf`) are released and signed off. The figures of this README for 2.0
-come from runs C20 and L20 of commit `e6a1dbf`; this commit changes only
-records and documents.
+(`f245792`, its second layout) are released and signed off; 2.0's first
+layout (`e6a1dbf`, runs C20 and L20) is superseded by the second. The figures
+of this README for 2.0 come from runs C21 and L21 of commit `f245792`; this
+commit changes only records.
 
 Closed for 2.0: SIGNOFF PASS on the locked limits from one clean clone of
-its release commit (C20) and under `--release` (L20), with every own routed
-check passing (15 of 15) and `tb/pending` gone; the merged RTL and bench
-(`6f16c84`), equal file for file to 1.1's patched copy, with byte-identical
-synthesized netlists, the locked bench and `signoff lock` passing; the
-mask's sweep, guards and wrong-mask test and the two-lane bench moved to the
-merged design; the die and pin table with its check in CI and in `make
-signoff`, seen to fail on a moved pin, and 813 of 813 pins and the die equal
-on C20's placed database and LEF; the sign-off timing in the flow, within
-0.6 ps of sign-off on every compared port group; the trace of 1.0's clock
-estimates and the clock wire pricing that makes them agree; the trees of the
-stall net and the gates' test enables; the routed measurement of the job
-targets; the hold target (+0.029 ns); synthesized cells within 2% of 1.1's;
-the views check (34 of 34) and an abstract equal to 1.0's; the review rows
-NL-1 to NL-6 and R20-1 to R20-5 (`doc/design_review.rst`), with the statuses
-given there.
+its release commit (C21) and under `--release` (L21), with every own routed
+check passing (15 of 15) and `tb/pending` gone; the merged RTL and
+bench (`6f16c84`), equal file for file to 1.1's patched copy, with
+byte-identical synthesized netlists, the locked bench and `signoff lock`
+passing; the mask's sweep, guards and wrong-mask test and the two-lane bench
+moved to the merged design; the die and pin table with its check in CI and
+in `make signoff`, seen to fail on a moved pin, and 813 of 813 pins and the
+die equal on C21's placed database and LEF; the sign-off timing in the flow,
+within 0.4 ps of sign-off on every compared port group; the trace of the
+clock estimates against the routed wires, which on the second layout agree
+within 0.05 ns on the branch means; the trees of the stall net and the
+gates' test enables; the routed measurement of the job targets; the job
+targets for setup (+0.258 ns), hold (+0.030 ns), power (71.50 mW), clock
+skew (0.264 ns) and the longest clock net (708 um); synthesized cells within
+2% of 1.1's; the views check and the abstract compared with 1.0's; the
+review rows NL-1 to NL-7 and R20-1 to R20-5 (`doc/design_review.rst`), with
+the statuses given there.
 
-Open for 2.0: six job targets, each in `signoff/pending` under a key of the
-project's own (these are not sign-off items, and L20 passed with them
+Open for 2.0: two job targets, each in `signoff/pending` under a key of the
+project's own (these are not sign-off items, and L21 passed with them
 listed), with its best figure and what limits it:
 
-- `target-setup`: +0.124 ns at sign-off against +0.20 ns. The worst paths
-  are the final adds of lanes y and z, from the position memories' capture
-  flops through a carry chain of about 5.6 ns at the slow corner into the
-  output register. The port budgets that limited 1.1 now have +0.270 ns
-  (`out_ready`) and +0.258 ns (`scan_en`). Placing the output register
-  beside its pins made the adds worse (runs U1, U2), so the useful-skew
-  stage of 1.0 is gone and nothing stands in for it. Attempts: U1 to U4,
-  Z1, Z2 (+0.185 ns in the flow, not signed off).
-- `target-clock-skew`: 0.311 ns against 0.30 ns. The tree builder's tree
-  still has nets that cross memory row y round the west column, and the
-  branches under them arrive early routed. Attempts: forms A1 to A3, Z1,
-  Z2 (a routed balance round, 0.298 ns in the flow, not signed off), and
-  Z3 to Z5 (smaller tree buffers, wider at global route). A tree with its
-  own trunk for each channel was not built.
-- `target-clock-net-length`: 2,332 um (`clknet_1_0_2_clk`, a net of the
-  gates' and memories' tree across row y) against 800 um, for the same
-  cause. Attempts: forms A1 to A3 and Z1; no form kept the tree out of the
-  rows.
-- `target-clock-gates`: 13 of the 30 gates within their derived bounds; the
-  other 17 are 0.01 to 0.28 ns over, the capture-position gates, the
-  walker's gate and the output register's gate the most. No gate was cloned
-  (the port budgets were weighed in `runs/clock_forms.rst`). Attempts: A1
-  (gates on leaves of their own) and Z1.
-- `target-hold-cells`: 983 cells (16,050 um2) against 600; 849 delay SRAM
+- `target-clock-gates`: 24 of the 30 gates within their derived bounds. The
+  five gates of 64 registers are 1 to 20 ps over: the top of each gate's
+  tree is one buffer driving 8 leaf buffers over up to 700 um, a line of
+  capture flops along a memory edge or a lane's spread, where the bound
+  counts 0.173 ns a level. `u_output_register/u_gate_valid` is 0.15 ns over:
+  its one register sits behind the buffer that every gate drives, and the
+  bound of a one-register gate allows no buffer. Attempts: A1 (gates on
+  leaves of their own), Z1 (13 of 30), H1 (24 of 30) and H3 (26 of 30, with setup
+  down to +0.069 ns in the flow, not released).
+- `target-hold-cells`: 788 cells (12,866 um2) against 600; 718 delay SRAM
   inputs. The kit's fast Liberty asks up to 0.384 ns of hold on `A_DIN`,
   and each such pin takes two or three `sg13g2_dlygate4sd3_1` cells of
-  about 0.24 ns. A model on Z1's pins puts 600 in all about 0.15 ns of
-  earlier memory clock away at the fast corner, about 0.3 ns at the slow
-  one, as wide as the skew target over registers and memory clock pins.
-  Attempts: Z1, Z4 (memories early, judged at global route) and Z5, the
-  best at 773 cells (SRAM inputs 730), not released.
-- `target-power`: 87.45 mW at sign-off against 84.0 mW. The clock network
-  takes 32.40 mW: the tree builder chose `sg13g2_buf_16` for all 1,232 tree
-  buffers, which with the 484 balancing buffers draw 31.6 mW. Smaller tree
-  buffers cut it on Z1's placement (26.4 mW at the leaves alone, 22.0 mW
-  throughout, before balancing) but widened the spread. Attempts: Z1, Z3
-  (judged at global route) and Z5, the best at 84.59 mW with 0.390 ns of
-  skew, not released.
+  about 0.24 ns. Fewer cells need the memory clock pins earlier than the
+  registers, which the skew target over registers and memory clock pins
+  limits. Attempts: Z1 (983), Z4, Z5 (773 with 0.390 ns of skew), H1 (788)
+  and H2 (671 with 0.310 ns of skew, not released).
 
-Z5's figures are in `runs/clock_forms.rst` and
-`runs/attempts_2_0/z5_routed_measurements.txt`.
+The attempts Z5, H2 and H3 are in `runs/clock_forms.rst`, their flow changes
+and measurements in `runs/attempts_2_0/`.
 
 Open from 1.0 and 1.1, and what was not checked:
 
@@ -381,11 +351,12 @@ memory models' negative test `check-memory-model-selftest`). Make runs three
 steps at a time, the sign-off bench first, with every step's thread count
 fixed (`TEST_JOBS` in the Makefile).
 
-`.ci/run` in a clean clone of commit `0453be0`, whose files for CI are
-this commit's, with an empty HOME took 12 min 46 s (run Q10, 766 s), beside
-the own routed checks of run S25 for its first eleven minutes. In a clean
-clone of the release commit `e6a1dbf` it took 13 min 16 s (run Q9, 796 s),
-beside the sign-off run of S25. In a clean clone of
+`.ci/run` in a clean clone of the release commit `f245792`, whose files
+for CI are this commit's, with an empty HOME took 11 min 59 s (run Q11,
+719 s), at a lower priority (`nice -n 5`) beside the placement, clock tree
+and route stages of C21 and the routed repair of run H3. In a clean clone
+of `0453be0` it took 12 min 46 s (run Q10, 766 s), and in one of the first
+layout's release commit `e6a1dbf` 13 min 16 s (run Q9, 796 s). In a clean clone of
 `07a9909` on an otherwise idle machine it took 13 min 49 s (run Q8, 829 s),
 and in a clean clone of `6bd05b5` 16 min 30 s (run Q7, 990 s), at a lower
 priority (`nice -n 5`) beside the route stage of run Z1 on eight threads.
