@@ -323,7 +323,11 @@ that agrees with sign-off. Its cases were worked through against the
 request for the new layout, and the request itself was reviewed once before
 the work began (rows R20-1 to R20-5). The statuses below come from the
 commit that records them in the README, with the runs that they name
-(``runs/runs.rst``).
+(``runs/runs.rst``). Release 2.0's second layout, commit ``f245792``
+(form H1, ``runs/clock_forms.rst``), changed the clock tree; its statuses
+name run S26, ``make signoff`` on that layout; its release runs C21 and
+L21 gave SIGNOFF PASS, and C21's databases and views are identical to
+S26's.
 
 .. list-table::
    :header-rows: 1
@@ -365,10 +369,15 @@ commit that records them in the README, with the runs that they name
        cloned.
      - runs U3 and A1 (``runs/clock_forms.rst``); the slack of each port
        group at sign-off (``runs/flow_signoff_slack.txt``)
-     - closed for the budgets: at sign-off of runs S20 and C20 (the release
-       run, identical databases) the ``out_ready`` group has +0.270 ns and
-       the ``scan_en`` group +0.258 ns; 13 of the 30 gates lie within their
-       derived bounds, the other 17 up to 0.28 ns over, which stays open in
+     - closed for the budgets: at sign-off of the first layout (S20, C20)
+       the ``out_ready`` group had +0.270 ns and the ``scan_en`` group
+       +0.258 ns, with 13 of the 30 gates within their derived bounds. The
+       second layout (H1) moves each gate to its registers' centroid and
+       drives its registers through one buffer and a tree at the fanout
+       limit, so no clone is needed: at sign-off of S26 the ``out_ready``
+       group has +0.258 ns and the ``scan_en`` group +0.265 ns, and 24 of
+       the 30 gates lie within their bounds; the other 6 (five gates of 64
+       registers 1 to 20 ps over, ``u_gate_valid`` 0.15 ns over) stay open in
        ``signoff/pending`` (``target-clock-gates``)
    * - NL-3
      - A clock form judged on estimates that the routed wires do not keep
@@ -384,13 +393,14 @@ commit that records them in the README, with the runs that they name
      - ``runs/clock_estimate_1_0.txt`` and ``runs/clock_estimate_1_0_rc.txt``
        (1.0); ``runs/clock_estimate.txt`` (2.0's routed tree, written by
        ``make signoff``)
-     - open: on run Z1 (and C20, identical) the balanced global-route
-       estimate spread 0.285 ns and the routed tree 0.327 ns, 274 of 296
-       branch means within 50 ps after a common shift of 0.126 ns;
-       sign-off's skew is 0.311 ns, above the target of 0.30 ns, in
-       ``signoff/pending`` (``target-clock-skew``); runs Z3 to Z5 tried
-       smaller tree buffers and spread wider at global route
-       (``runs/clock_forms.rst``)
+     - closed on the second layout: on run Z1 (and C20, identical) the
+       balanced global-route estimate spread 0.285 ns and the routed tree
+       0.327 ns, 274 of 296 branch means within 50 ps after a common shift
+       of 0.126 ns, with sign-off's skew at 0.311 ns; form H1's tree keeps
+       every net inside a region, and its routed branch means came 0.047 ns
+       earlier on average than at global route, 267 of 284 within 50 ps
+       after that shift; its skew is 0.264 ns over registers and macro
+       clock pins (S26), within the target of 0.30 ns
    * - NL-4
      - The floorplan sizes the die from the cell area and spreads each pin
        group between the macro rows, so a few hundred um2 more logic or a
@@ -416,9 +426,10 @@ commit that records them in the README, with the runs that they name
      - ``make compare-slack``: the flow's final slack of the whole design
        and of each port group against sign-off's, within 10 ps, with a
        negative test that shifts one group by 20 ps
-     - closed on runs S20 and C20: the whole design and every compared
-       port group within 0.6 ps of sign-off at both corners (13 compared);
-       the groups with more than 2 ns of setup were not compared
+     - closed on runs S20 and C20 (first layout) and S26 (second): the
+       whole design and every compared port group within 0.6 ps and 0.4 ps
+       of sign-off at both corners (13 compared); the groups with more than
+       2 ns of setup were not compared
    * - NL-6
      - 1,091 hold cells in 1.1 (17,814 um2) cost area and power, and most
        of them were placed against a hold margin of 0.05 ns on estimates.
@@ -427,15 +438,36 @@ commit that records them in the README, with the runs that they name
        0.025 ns in the two routed rounds, on timing that equals sign-off's.
      - ``make measure-routed``: hold cells by class (SRAM inputs, return
        bus, functional, scan shift), against 1.1's total
-     - open: 983 cells in S20 and C20 (SRAM inputs 849, return bus 9,
-       functional 9, scan shift 116), against the target of 600, in
-       ``signoff/pending`` (``target-hold-cells``); the SRAM inputs' cells
+     - open: 983 cells in the first layout (S20, C20: SRAM inputs 849,
+       return bus 9, functional 9, scan shift 116) and 788 in the second
+       (S26: SRAM inputs 718, functional 46, scan shift 24, return bus 0),
+       against the target of 600, in ``signoff/pending``
+       (``target-hold-cells``); the SRAM inputs' cells
        answer the macros' hold time (up to 0.384 ns on ``A_DIN`` in the
        kit's fast Liberty), and a model on Z1's pins puts 600 in all about
        0.15 ns of earlier memory clock away at the fast corner, as wide as
        the skew target; run Z5, which repaired hold only after balancing,
-       ended at 773 cells (SRAM inputs 730) with 0.390 ns of skew (S25,
-       ``runs/clock_forms.rst``)
+       ended at 773 cells (SRAM inputs 730) with 0.390 ns of skew (S25),
+       and run H2, H1 with the memory clock pins a level up and hold repaired
+       after balancing, at 671 cells (SRAM inputs 664) with
+       0.310 ns of skew (S27, ``runs/clock_forms.rst``)
+   * - NL-7
+     - The second layout's clock tree is built by the flow's own script, not
+       by the tree builder: a sink left off the tree, a buffer over the
+       fanout limit, or a net across a memory row would not be caught by the
+       tree builder's own checks.
+     - high
+     - ``flow/clock_tree.tcl`` stops on a clock pin that is not a register,
+       memory or gate clock, and on a region that does not close into one
+       root; every group is cut at 8 sinks.
+     - sign-off's clock tree item (4,174 clock pins on the tree in both
+       modes), electrical checks (fanout, slew, capacitance), LVS and the
+       equivalence check; ``make measure-routed`` (longest clock net, skew,
+       gates); the clock tree picture
+     - closed on S26: SIGNOFF PASS with 4,174 clock pins in both modes,
+       fanout within 8, the longest clock net 708 um (target 800 um), and
+       none of its 1,191 clock nets with pins in both channel A and
+       channel B east of the west column
    * - R20-1
      - Clock forms judged at global route repeat 1.0's error: 0.43 ns there
        became 0.64 ns once routed, never traced.
@@ -445,8 +477,9 @@ commit that records them in the README, with the runs that they name
        the corrected estimate put 297 of 299 of 1.0's branch means within
        50 ps of the routed ones after their common shift.
      - as NL-3
-     - open, as NL-3: the estimate held on Z1 and Z2, and the tree is not
-       within the target at the release
+     - closed, as NL-3: the estimate held on Z1, Z2 and H1 within 0.05 ns
+       on the mean, and H1 was judged on its routed and extracted database;
+       its skew is within the target
    * - R20-2
      - A fixed 0.40 ns bound on the clock gates cannot be met by a gate
        that clocks about 76 registers under a fanout limit of 8.
@@ -457,7 +490,9 @@ commit that records them in the README, with the runs that they name
        against the two port trees (NL-2).
      - ``make measure-routed``, gate by gate
      - closed for the method: every gate is reported against its bound
-       in ``runs/routed_measurements.txt``; 13 of 30 within it in S20
+       in ``runs/routed_measurements.txt``, the bound per level now taken
+       from the tree's own leaf buffer (``sg13g2_buf_8``, 0.173 ns); 13 of
+       30 within it in S20, 24 of 30 in S26
    * - R20-3
      - About 980 um2 more logic rounds the core up a row and gives a die
        outside the locked goal, and the pins follow the macro rows.

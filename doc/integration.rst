@@ -489,47 +489,58 @@ and the figures below are otherwise those of 1.0.
 Release 2.0
 -----------
 
-Release 2.0 is commit ``e6a1dbf``, a new layout of the block with the
-function of release 1.1, now in the RTL, for the chip's next tape-out. Run
-C20 was ``make signoff`` in one clean clone of that commit with an empty
-build folder, and run L20 was ``signoff run --release`` on C20's files; both
-gave SIGNOFF PASS. Every stage database, the final DEF, netlist and views of
-C20 are identical to those of the working run Z1, whose records the run
-table also gives.
+Release 2.0 is commit ``f245792``, the second layout of the block with the
+function of release 1.1, now in the RTL, for the chip's next tape-out. Its
+first layout, commit ``e6a1dbf`` (runs C20 and L20), is superseded: take
+the views of the second. The two differ in the clock tree and in what the
+repair stages did around it; the RTL, floorplan, placement and pins are the
+same. Run S26 was ``make signoff`` on the second layout built from the first
+layout's placement, and gave SIGNOFF PASS; the figures below are S26's. The
+release runs, ``make signoff`` in one clean clone of ``f245792`` (C21) and
+``signoff run --release`` on its files (L21), both gave SIGNOFF PASS, and
+every database, netlist and view of C21 is identical to S26's, so S26's
+figures are C21's.
 
 The die (2,494.80 by 1,247.40 um), every pin's position, layer and shape,
 and the pin order are exactly 1.1's: the floorplan reads them from a table
 taken from 1.1's floorplan, and a check holds the placed design and the
 hand-off LEF to that table. Everything inside the outline is new. Replace
-every view of 1.1 with C20's: the GDS, netlist, SPEF, Liberty models and
-constraints. The LEF abstract of C20 compared equal to 1.0's in every
-statement (815 pins, 913 port shapes, 1,099 obstructions,
-``runs/release_2_0_abstract_check.txt``), so a floorplan that holds 1.0's
-abstract needs no change, though the request for 2.0 allowed its
-obstructions to change. ``make views`` writes the 2.0 views into
-``build/witham_bts/views`` with the same names as before, and the views
-check passed all 34 of its checks on them. As in 1.1, the clock tree carries
-no non-default rule after the first routed repair round.
+every view of 1.1 with 2.0's: the GDS, netlist, SPEF, Liberty models and
+constraints. The LEF abstract of S26 compared equal to 1.0's in every
+statement (815 pins, 913 port shapes, 1,099 obstructions), so a floorplan
+that holds 1.0's abstract needs no change, though the request for 2.0
+allowed its obstructions to change
+(``runs/release_2_0_abstract_check.txt`` gives the release run's
+comparison).
+``make views`` writes the 2.0 views into ``build/witham_bts/views`` with the
+same names as before, and the views check passed all 34 of its checks on
+them. The clock nets carry no non-default rule.
 
-The clock tree is new, and so are its latencies. Balance your clock to the
-mean register latency of this table, from the views of C20, in place of
-1.0's table in section Clock latency. The earliest and latest sinks are the
-models' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` values;
-at the slow corner they lie 0.311 ns apart, against 0.64 ns in 1.0.
+The clock tree is new, and so are its latencies. ``clk`` drives one buffer
+beside its pin, from which a trunk of repeaters runs along the west column
+and the channels to one tree for each floorplan region, so the block's
+clock input sees one ``sg13g2_buf_16`` input and a rising transition of
+0.062 ns at the slow corner, against 0.195 ns for the first layout. Balance
+your clock to the mean register latency of this table, from the views of
+S26, in place of 1.0's table in section Clock latency. The earliest and
+latest sinks are the models' rising ``min_clock_tree_path`` and
+``max_clock_tree_path`` values; at the slow corner they lie 0.264 ns apart,
+against 0.311 ns in the first layout and 0.64 ns in 1.0.
 
 =======  ==========  ========  ========  ==========================
 Corner   Transition  Earliest  Latest    Mean register latency,
          at ``clk``  sink      sink      from the sg13g2_buf_4 input
          (rise)
 =======  ==========  ========  ========  ==========================
-slow     0.195 ns    2.011 ns  2.322 ns  2.295 ns
-typical  0.116 ns    1.295 ns  1.551 ns  1.470 ns
-fast     0.068 ns    0.892 ns  1.116 ns  1.012 ns
+slow     0.062 ns    1.835 ns  2.099 ns  1.979 ns
+typical  0.039 ns    1.181 ns  1.339 ns  1.265 ns
+fast     0.026 ns    0.806 ns  0.926 ns  0.870 ns
 =======  ==========  ========  ========  ==========================
 
 The port budgets are unchanged. At sign-off the paths from ``out_ready``
-into the memory enables have +0.270 ns and those from ``scan_en`` into the
-clock gates +0.258 ns, against +0.128 and +0.096 ns in 1.0.
+into the clock gates have +0.258 ns and into the memory enables +0.287 ns,
+and those from ``scan_en`` +0.265 ns, against +0.128 and +0.096 ns in 1.0
+(the memory enables from the routed measurement, the groups from sign-off).
 
 Figures
 -------
@@ -537,20 +548,20 @@ Figures
 =============================================  ==========================================  =================
 Figure                                         Value                                       Run
 =============================================  ==========================================  =================
-outline, width by height                       2,494.80 by 1,247.40 um                     C20
-standard cells                                 34,823 synthesized, 33,323 of them logic    C20
-worst setup slack, slow                        +0.124 ns                                   C20
-worst hold slack, every mode and corner        +0.029 ns                                   C20
-power in the sustained workload                87.45 mW at the typical corner              C20
-static IR drop, ``VDD`` and ``VSS``            0.086% and 0.057%, ideal supplies at the    C20
+outline, width by height                       2,494.80 by 1,247.40 um                     S26
+standard cells                                 34,823 synthesized, 33,323 of them logic    S26
+worst setup slack, slow                        +0.258 ns                                   S26
+worst hold slack, every mode and corner        +0.030 ns                                   S26
+power in the sustained workload                71.50 mW at the typical corner              S26
+static IR drop, ``VDD`` and ``VSS``            0.057% and 0.055%, ideal supplies at the    S26
                                                TopMetal1 pins
-mean register latency, from the buf_4 input    2.295 ns (slow), 1.470 ns (typical),        views of C20
-                                               1.012 ns (fast)
-clock skew, registers and macro clock pins     0.311 ns (slow)                             C20
-scan chain length                              6 chains of 521 flops and 2 of 520          C20
-DRC, the kit's main rules                      0 markers in 590 rules                      C20
-LVS                                            clean                                       C20
-chip-level port slack against flat timing      within 19.4 ps (setup, slow) and 16.4 ps    C20
+mean register latency, from the buf_4 input    1.979 ns (slow), 1.265 ns (typical),        views of S26
+                                               0.870 ns (fast)
+clock skew, registers and macro clock pins     0.264 ns (slow)                             S26
+scan chain length                              6 chains of 521 flops and 2 of 520          S26
+DRC, the kit's main rules                      0 markers in 590 rules                      S26
+LVS                                            clean                                       S26
+chip-level port slack against flat timing      within 17.9 ps (setup, slow) and 10.5 ps    S26
                                                (hold, fast)
 =============================================  ==========================================  =================
 
@@ -569,7 +580,8 @@ along the north and south edges. Your TopMetal2 straps also carry the block's
 supply (section Layers and supply).
 
 The kit's extra DRC rules were not run on the layouts of 1.0, 1.1 or 2.0.
-Runs S10, C11 and C20 checked only the kit's main rules and found no marker. The sign-off configuration leaves
+Runs S10, C11, C20, S26 and C21 checked only the kit's main rules and found
+no marker. The sign-off configuration leaves
 the extra rules out, as a release run does above 10,000 cells, because their
 parts run on one core each and take hours on this die. They were run once on
 the layout of run S5, which still had abutted macros. Every part but

@@ -230,8 +230,8 @@ locked limits hold the die area to 3,111,900 to 3,112,100 um2.
 At this commit releases 1.0 (`aacd7a7`), 1.1 (`f2a816d`) and 2.0
 (`f245792`, its second layout) are released and signed off; 2.0's first
 layout (`e6a1dbf`, runs C20 and L20) is superseded by the second. The figures
-of this README for 2.0 come from runs C21 and L21 of commit `f245792`; this
-commit changes only records.
+of this README for 2.0 come from runs C21 and L21 of commit `f245792`; the
+commits after it change only records and documents.
 
 Closed for 2.0: SIGNOFF PASS on the locked limits from one clean clone of
 its release commit (C21) and under `--release` (L21), with every own routed
