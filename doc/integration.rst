@@ -135,8 +135,8 @@ Mode      ``clk``                   Uncertainty  Settings
                                     (setup,
                                     hold)
 ========  ========================  ===========  =============================
-func      117.5 MHz (8.51 ns)       255 ps and   ``scan_en`` = 0,
-                                    50 ps        ``test_mode`` = 0
+func      117.5 MHz (8.51 ns)       255 ps and   ``test_mode`` = 0,
+                                    50 ps        ``scan_en`` free
 shift     25 MHz (40 ns)            255 ps and   ``scan_en`` = 1,
                                     50 ps        ``test_mode`` = 1
 ========  ========================  ===========  =============================

@@ -61,14 +61,19 @@ it until the edge given in the Reset section, during the clearing sweep, and
 while the buffer is full. In a stream of particle packets, the input takes one
 beat a cycle, and one particle is written back every four cycles. The goal of
 the specification is at most 4,000 cycles for 1,000 written-back particles in
-the sustained workload. ``in_ready`` may fall for a
-few cycles in such a stream, for example while a read waits for a pending
-write, and such a pause changes no outcome.
+the sustained workload. It is measured with ``out_ready`` high, on a stream of
+particle packets for distinct indices offered at one beat a cycle, from the
+edge that takes the stream's first beat to the edge that takes its last beat,
+both counted. ``in_ready`` may fall for at most two cycles at a time in such a
+stream, for example while a read waits for a pending write, and such a pause
+changes no outcome.
 
 A configuration packet is finished only when its status reply has been
 transferred on the output. The packet behind it waits in the input buffer
 until then, so a reply that the force pipelines do not take stops the input
-once the buffer is full.
+once the buffer is full. When the reply is transferred at edge r, the decoder
+takes the waiting packet's header at edge r+2, and a full buffer has
+``in_ready`` high again after edge r+2.
 
 Packet execution
 ----------------
@@ -94,6 +99,13 @@ kinds 5 to 7    never                      none                                 
 A packet that is not executed is refused. Its reply has the refused bit set and
 shows the state unchanged. A refused ``STEP`` has no walk, and its reply follows
 at once.
+
+A reply that needs no walk or sweep (``STATUS``, ``SET_TIME``, the reserved
+kinds and a refused ``STEP``) is loaded into the output register eleven edges
+after the decoder takes the packet's header, or thirteen with ``LANES`` = 2.
+For a header transferred at edge h into the empty buffer of an idle block,
+that is edge h+12 (h+14 with ``LANES`` = 2). For a header that waited behind a
+reply transferred at edge r, it is edge r+13 (r+15).
 
 The outstanding count after a ``STEP`` is the number of particles on the
 detached levels. The nearest next time is the smallest (next time - T) mod
@@ -166,10 +178,16 @@ The words leave in the order of the packets that caused them. An executed
 
 Tag 3 is never sent.
 
-With ``out_ready`` high, the i-particles leave at most one every two cycles and
-the j-particles at most one a cycle. The walk reads every index, and an index
-that is not valid leaves a one-cycle gap. The goal of the specification is at
-most 1,000 cycles for 1,000 j-particles in the sustained workload.
+With ``out_ready`` high, the i-particles leave at most one every two cycles,
+with either value of ``LANES``. With ``LANES`` = 3 the j-particles leave at
+most one a cycle. The walk reads every index, and an index that is not valid
+leaves a one-cycle gap. With ``LANES`` = 2 the walk issues two indices every
+three cycles, valid or not, so the 512 indices take 767 cycles, which is the
+rate planned for two lanes. The specification's goal of at most 1,000 cycles
+for 1,000 j-particles in the sustained workload holds for ``LANES`` = 3. It is
+measured with ``out_ready`` high and every index valid, from the edge that
+transfers a step's first j-particle to the edge that transfers its last, both
+counted.
 
 A particle word carries the index p and the position and velocity of each axis
 predicted over dt = T - t, where t is p's stored time. A particle's i-particle
@@ -191,8 +209,7 @@ because no packet is taken from the input buffer in that time.
 From release 1.1, reply bits 79:64 carry the occupied-level mask. Bit 64 + L
 is 1 when level L holds at least one particle after the answered packet has
 been executed. A level that the answered ``STEP`` detached reads zero in the
-step's closing reply, because a detached level's count becomes zero once its
-list has been walked.
+step's closing reply, and every later packet finds it empty.
 
 Registers seen at the ports
 ---------------------------
@@ -216,16 +233,16 @@ framing count          8, stops    0            reply bits 55:48                
 write-back error flag  1           0            reply bit 56                       refused particle, cleared at each reply
 framing error flag     1           0            reply bit 57                       framing error, cleared at each reply
 level L head, tail,    9, 9,       empty        order and number of i-particles,   accepted particle, executed ``STEP``,
-count, next time       10, 16                   T chosen by ``STEP``, reply bit    walk, ``CLEAR``
+count, next time       10, 16                   T chosen by ``STEP``, reply bit    end of a step, ``CLEAR``
                                                 64 + L (release 1.1)
 link entry p           32          zero         j-particles, dt, acceptance        accepted particle, clearing sweep
 coefficient and        64 each     kept         predicted values                   accepted particle
 position words of p
 =====================  ==========  ===========  =================================  ==========================================
 
-A detached level's count becomes zero once its list has been walked. A
-``CLEAR`` leaves both error counts and both flags as they are, so its reply
-reports the errors since the last reply.
+A detached level reads zero in the step's closing reply, and every later
+packet finds it empty. A ``CLEAR`` leaves both error counts and both flags as
+they are, so its reply reports the errors since the last reply.
 
 Return bus
 ----------
@@ -357,13 +374,17 @@ empties every level and sets T, the valid count and the outstanding count to
 zero. ``in_ready`` is low from the start of the sweep to its end, and the reply
 is loaded after the last write. With the input buffer empty and no write
 pending, a ``CLEAR`` header transferred at edge h is taken by the decoder at
-edge h+1, and ``in_ready`` is low after edge h+1 until the sweep ends. At most
-one more beat, offered in the cycle after the header, is taken before the
-sweep. In idle, with the buffer empty and no sweep, ``in_ready`` is high. Beats that were in the input buffer when the
-sweep started stay there, and beats that you offer during the sweep are taken
-after it. All of them wait until the ``CLEAR`` reply has been transferred, and
-their packets then see the cleared state, with T at zero, no valid particle
-and every level empty.
+edge h+1, and ``in_ready`` is low after edge h+1 until the sweep ends.
+``in_ready`` is high again after edge h+514, as after a reset (E514), and the
+reply is loaded at edge h+524, or h+526 with ``LANES`` = 2. For a ``CLEAR``
+that the decoder takes later, the same distances count from the edge that takes
+its header, which gives 513 and 523 (525). At most one more beat, offered in
+the cycle after the header, is taken before the sweep. In idle, with the buffer
+empty and no sweep, ``in_ready`` is high. Beats that were in the input buffer
+when the sweep started stay there, and beats that you offer during the sweep
+are taken after it. All of them wait until the ``CLEAR`` reply has been
+transferred, and their packets then see the cleared state, with T at zero, no
+valid particle and every level empty.
 
 Two packets for one index
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,12 +125,10 @@ The counts and flags are those after the answered packet has been executed.
 Both error counts and both flags are cleared when the reply is loaded into the
 output register, so every error is reported in exactly one reply.
 
-The occupied-level mask is taken from the count of each level after the
-answered packet has been executed. A level that the answered ``STEP``
-detached reads zero in the step's closing reply, because its count becomes
-zero once its list has been walked. Because the bin table clears the count
-register of a detached level only after the closing reply has been
-transferred, the mask leaves out the levels that the ``STEP`` detached.
+The occupied-level mask shows the levels that hold a particle after the
+answered packet has been executed. The bin table empties the levels that a
+``STEP`` detached only when the step's closing reply has been transferred, so
+the closing reply's mask leaves those levels out, and they read zero in it.
 
 Memories
 --------
@@ -249,11 +247,12 @@ Walker
 After a ``STEP``, the walker emits the detached levels' lists, from level 0
 upwards and each from head to tail, as i-particles. It reads each link entry
 into a capture flop before the next entry can be addressed, so it emits one
-i-particle every two cycles. A level's count becomes zero once its list has
-been walked. The walker then reads all 512 link entries in index order, and
-emits each valid particle as a j-particle, one a cycle. An invalid entry
-leaves a gap. The closing status reply follows the last j-particle in the
-same pipeline, so it is never ahead of a particle.
+i-particle every two cycles. The walker then reads all 512 link entries in
+index order, and emits each valid particle as a j-particle. With ``LANES`` = 3
+it reads one entry a cycle. With ``LANES`` = 2 it reads two entries every three
+cycles, because each lane takes the three axes of its particle in turn. An
+invalid entry leaves a gap. The closing status reply follows the last
+j-particle in the same pipeline, so it is never ahead of a particle.
 
 A step ends when its closing status reply has been transferred.
 
@@ -393,6 +392,13 @@ The i-walk issues a link read every second cycle, because the next address is
 the captured link field. The j-walk issues one every cycle. The reply token
 of a step follows the last j-particle through the same stages.
 
+Counted in advancing cycles, consecutive i-particles are issued two cycles
+apart, also where the walk moves on to the next detached level. Index 0 of
+the j-walk is issued two cycles after the last i-particle. With ``LANES`` = 2,
+index q is issued in advancing cycle q + floor(q/2) of the j-walk, valid or
+not, so the 512 indices take 767 cycles. With either value of ``LANES``, the
+reply token is issued one cycle after index 511.
+
 The write side is separate from the read side and never overlaps it:
 
 .. code-block:: text
@@ -431,10 +437,12 @@ channel B (run F6, with the rows 4.80 um longer), below the 60% bar.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``e158450``, the last commit that changed
-``rtl/``. A later RTL change needs a reason from a report, a review finding or
-a failing test, written in its commit message. The outline follows from the
-frozen RTL as below, with the figures of the flow's synthesis and floorplan
+The RTL is frozen at commit ``6f16c84``, which merged the occupied-level mask
+into the RTL and the testbench. A later RTL change needs a reason from a
+report, a review finding or a failing test, written in its commit message.
+
+The outline was derived from the netlist of the first freeze, commit
+``e158450``, as below, with the figures of the flow's synthesis and floorplan
 steps on that commit.
 
 =========================================  ==============================
@@ -460,15 +468,10 @@ then rounded to 324 rows of 3.78 um (1,224.72 um), the die is the core plus
 width is the die width less 10.56 um on each side, rounded down to the 0.48 um
 site (2,473.44 um).
 
-Release 2.0 is a new layout of the block. The occupied-level mask of release
-1.1, which was made as an ECO on the routed database of release 1.0, was
-merged into the RTL and the testbench for that layout, because the chip asked
-for a new layout with the 1.1 function at the same outline and pins. The RTL
-of release 2.0 is frozen at commit ``6f16c84``, the commit of that merge. The
-die and every pin stay as in release 1.1: the floorplan no longer sizes the
-die from the cell area but reads the die, the core and each pin's layer and
-rectangle from a table taken from the floorplan of release 1.1, and reports
-the starting utilization that results (53.15% on the merged netlist).
+The floorplan reads the die, the core and each pin's layer and rectangle
+from a table of this outline, instead of sizing them from the cell area, and
+reports the starting utilization that results (53.15% on the netlist of the
+current freeze).
 
 Pins sit on their interface's edge on Metal3: the packet input, return bus
 exit, clock, reset and scan on the west, the particle output and return bus
