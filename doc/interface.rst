@@ -73,7 +73,8 @@ transferred on the output. The packet behind it waits in the input buffer
 until then, so a reply that the force pipelines do not take stops the input
 once the buffer is full. When the reply is transferred at edge r, the decoder
 takes the waiting packet's header at edge r+2, and a full buffer has
-``in_ready`` high again after edge r+2.
+``in_ready`` high again after edge r+2, or after edge r+515 when the waiting
+packet is a ``CLEAR``.
 
 Packet execution
 ----------------
@@ -209,7 +210,7 @@ because no packet is taken from the input buffer in that time.
 From release 1.1, reply bits 79:64 carry the occupied-level mask. Bit 64 + L
 is 1 when level L holds at least one particle after the answered packet has
 been executed. A level that the answered ``STEP`` detached reads zero in the
-step's closing reply, and every later packet finds it empty.
+step's closing reply, and the next packet finds it empty.
 
 Registers seen at the ports
 ---------------------------
@@ -240,9 +241,8 @@ coefficient and        64 each     kept         predicted values                
 position words of p
 =====================  ==========  ===========  =================================  ==========================================
 
-A detached level reads zero in the step's closing reply, and every later
-packet finds it empty. A ``CLEAR`` leaves both error counts and both flags as
-they are, so its reply reports the errors since the last reply.
+A ``CLEAR`` leaves both error counts and both flags as they are, so its reply
+reports the errors since the last reply.
 
 Return bus
 ----------
