@@ -10,15 +10,16 @@ include scripts/function.mk
 
 .PHONY: test bench function early signoff
 
-# Continuous integration: function, placement, constraints, floorplan, die
-# and pins, and own checks
-TEST_STEPS := function place early check-floorplan check-pins-place check-pins-selftest check-four-state \
-  check-four-state-rtl check-selftest check-scan-shift-place check-scan-shift-selftest check-memory-model-selftest
+# Continuous integration: function, placement, the bench with two lanes,
+# constraints, floorplan, die and pins, and own checks
+TEST_STEPS := function place bench-lanes2 check-bench-lanes2-selftest early check-floorplan check-pins-place \
+  check-pins-selftest check-four-state check-four-state-rtl check-selftest check-scan-shift-place \
+  check-scan-shift-selftest check-memory-model-selftest
 TEST_JOBS := 3
 
 # Run three steps at a time, the sign-off bench first. It spends most of its
-# time compiling one large bench file, so the placement and the own checks
-# fit beside it within 15 cores.
+# time compiling one large bench file, so the placement, the two-lane bench
+# and the own checks fit beside it within 15 cores.
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS)
 

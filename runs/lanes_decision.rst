@@ -90,7 +90,7 @@ logic cells lie 1,290 from the planned 32,000, against 5,842 for LANES=2. The fl
 the plan therefore stand, and the redesign for two lanes (DR-8) is not needed.
 The bench runs the default only. LANES=2 is built and run by ``make
 bench-lanes2``, which compiles the bench against a copy of the RTL with the
-other default.
+other default and is part of the test command.
 
 Note that the choice rests on the recipe. Counted with R1, LANES=2 would have
 been chosen. R2 was taken because it meets timing with fewer cells, not to

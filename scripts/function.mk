@@ -1,11 +1,16 @@
 # Witham-BTS function checks beside the bench
 
-.PHONY: bench-lanes2 sweep-level-mask check-level-mask-sweep-selftest check-level-mask-guards \
+.PHONY: bench-lanes2 check-bench-lanes2-selftest sweep-level-mask check-level-mask-sweep-selftest check-level-mask-guards \
   check-level-mask-selftest
 
 # Bench with two lanes, on a copy of the RTL
 bench-lanes2:
 	scripts/bench_lanes2.sh
+
+# Two-lane bench seen to fail on a copy whose coefficient reads come one
+# stage early
+check-bench-lanes2-selftest:
+	tests/cases/lanes2_coef_read_early.sh
 
 # Stuck-at faults on the level mask's operands, table in runs/
 sweep-level-mask:

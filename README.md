@@ -231,7 +231,9 @@ At this commit releases 1.0 (`aacd7a7`), 1.1 (`f2a816d`) and 2.0
 (`f245792`, its second layout) are released and signed off; 2.0's first
 layout (`e6a1dbf`, runs C20 and L20) is superseded by the second. The figures
 of this README for 2.0 come from runs C21 and L21 of commit `f245792`; the
-commits after it change only records and documents.
+commits after it change records, documents and the test command (the
+two-lane bench and its negative test were added to CI), and no RTL, bench,
+constraint or flow file.
 
 Closed for 2.0: SIGNOFF PASS on the locked limits from one clean clone of
 its release commit (C21) and under `--release` (L21), with every own routed
@@ -239,7 +241,8 @@ check passing (15 of 15) and `tb/pending` gone; the merged RTL and
 bench (`6f16c84`), equal file for file to 1.1's patched copy, with
 byte-identical synthesized netlists, the locked bench and `signoff lock`
 passing; the mask's sweep, guards and wrong-mask test and the two-lane bench
-moved to the merged design; the die and pin table with its check in CI and
+moved to the merged design, and the two-lane bench in CI, seen to fail on a
+copy whose coefficient reads come one stage early; the die and pin table with its check in CI and
 in `make signoff`, seen to fail on a moved pin, and 813 of 813 pins and the
 die equal on C21's placed database and LEF; the sign-off timing in the flow,
 within 0.4 ps of sign-off on every compared port group; the trace of the
@@ -342,7 +345,11 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/witham_bts.toml --only
 lock,design,bench,coverage,mutants` on the merged RTL and the locked bench,
-the flow through placement with its checks (`make place`), `signoff run
+the flow through placement with its checks (`make place`), the bench with
+`LANES` = 2 (`make bench-lanes2`: every run of the locked bench on a copy of
+the RTL with the other lane count, which the sign-off bench does not build)
+with its negative test `check-bench-lanes2-selftest` (a copy whose
+coefficient reads come one stage early must fail every run), `signoff run
 --early` on the placed database, and the project's own checks
 (`check-floorplan`, `check-pins-place` and `check-pins-selftest` on the die
 and pins, `check-four-state`, `check-four-state-rtl`, `check-selftest`, the
@@ -377,7 +384,8 @@ against sign-off's), `make clock-estimate` (the clock estimates against the
 routed wires, net by net), `make check-pins-lef` (the abstract's die and pins
 against the table), `make pictures` (the README's layout pictures from the
 final GDS, resized with ImageMagick's `convert`), `make bench` (the bench
-alone), `make bench-lanes2` (the bench on a copy of the RTL with two lanes),
+alone), `make bench-lanes2` (the bench on a copy of the RTL with two lanes,
+run by CI), `make check-bench-lanes2-selftest` (its negative test),
 `make check-collision-selftest` (the collision assertion seen to fail), `make
 sweep-level-mask` (the mask's stuck-at sweep, into
 `runs/level_mask_stuck_at.txt`, with `make check-level-mask-sweep-selftest`),
