@@ -85,6 +85,7 @@ H3     H1, two gate buffers         touch    +0.069      0.000     +0.030    n/a
 Q11    CI at ``f245792``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 C21    2.0 second layout, clone     signoff  +0.258      0.000     +0.030    n/a          0 main    530,655     release 2.0
 L21    C21 under ``--release``      signoff  +0.258      0.000     +0.030    n/a          0 main    530,655     release 2.0
+Q14    CI at ``bbbb6c8``            test     n/a         n/a       n/a       n/a          n/a       530,655     README
 =====  ===========================  =======  ==========  ========  ========  ===========  ========  ==========  ==========
 
 Hold before the clock tree is not meaningful (ideal clocks, no repair) and is
@@ -166,7 +167,10 @@ and H3's differ from it as ``runs/attempts_2_0/h2_flow.diff`` and
 and L21 are the release runs of 2.0's second layout, in one clean clone of
 ``f245792``, which adds to ``97bf574`` only a fix of the clock estimate's
 negative test, recorded in ``runs/release_2_0.rst``. Q11 timed ``.ci/run``
-in a clean clone of ``f245792``; it is given in the README.
+in a clean clone of ``f245792``; it is given in the README. Q14 timed
+``.ci/run`` in a clean clone of ``bbbb6c8``, the first commit whose test
+command runs the two-lane bench and its negative test; it is given in the
+README.
 
 
 Release 2.0 summary

@@ -358,6 +358,9 @@ memory models' negative test `check-memory-model-selftest`). Make runs three
 steps at a time, the sign-off bench first, with every step's thread count
 fixed (`TEST_JOBS` in the Makefile).
 
+`.ci/run` in a clean clone of `bbbb6c8`, the first commit with the
+two-lane bench and its negative test in CI, with an empty HOME took 8 min
+51 s (run Q14, 531 s) on an otherwise idle machine.
 `.ci/run` in a clean clone of the release commit `f245792`, whose files
 for CI are this commit's, with an empty HOME took 11 min 59 s (run Q11,
 719 s), at a lower priority (`nice -n 5`) beside the placement, clock tree
